@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
-STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(THREADS)
+STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(THREADS) BLOCK_VIEWS=$(block_views)
 
 .DELETE_ON_ERROR:
 .PHONY: all ci help FORCE
@@ -17,11 +17,13 @@ all: place-port
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL report-LEVEL   (LEVEL = port or cluster)"
 	@echo "make cts-LEVEL route-LEVEL eco-LEVEL final-LEVEL   tree, routing, ECO on the extracted routes, fill and GDS"
-	@echo "make abstract-port      LEF and Liberty of the placed port for the top"
+	@echo "make lef-port           the port's frozen LEF, from its floor plan"
+	@echo "make views-cts-port views-route-port abstract-port   the port's Liberty from its tree, its routes and its final database"
 	@echo "make image-port         picture of the placed port"
 	@echo "make check-floorplan    the port held to its floor plan and scan targets"
 	@echo "make early-LEVEL        signoff --early on the level's database"
 	@echo "make function-LEVEL     signoff lock, design, bench and coverage"
+	@echo "make bench-wrap         the sequence wrap test of the top testbench, alone"
 	@echo "make ci                 the landing checks"
 	@echo "make model              the protocol models"
 	@echo "make fourstate          the four-state reset and power-off simulations (fourstate-fails: on faulty copies)"
@@ -94,9 +96,9 @@ place-$(1): $(FLOW)/$(1)/3_place.odb
 report-$(1): $(FLOW)/$(1)/3_place.timing.txt
 endef
 
-# The top is placed with the port's abstract.
-BLOCK_STAMPS_cluster := $(FLOW)/port/abstract.stamp
-BLOCK_VIEWS_cluster := $(FLOW)/port/views/rtx_port.lef
+# The top is placed on the port's frozen abstract and its clock-tree views.
+BLOCK_STAMPS_cluster := $(FLOW)/port/lef.stamp $(FLOW)/port/views_cts.stamp
+BLOCK_VIEWS_cluster := $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/views_cts/rtx_port_slow.lib
 $(foreach level,port cluster,$(eval $(call level_rules,$(level))))
 
 # CLOCK TREE, ROUTING AND FINISH
@@ -120,19 +122,19 @@ $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb
 	$$(call run_stage,flow/lib/detail_route.tcl,detail_route)
 
 $(FLOW)/$(1)/eco.stamp: level = $(1)
-$(FLOW)/$(1)/eco.stamp: FORCE $(FLOW)/$(1)/route.stamp
-	$$(call stamp,flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp)
+$(FLOW)/$(1)/eco.stamp: FORCE $(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1))
+	$$(call stamp,flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
 
 $(FLOW)/$(1)/5_eco.odb: level = $(1)
-$(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb
+$(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_VIEWS_$(1))
 	$$(call run_stage,flow/lib/eco.tcl,eco)
 
 $(FLOW)/$(1)/finish.stamp: level = $(1)
-$(FLOW)/$(1)/finish.stamp: FORCE $(FLOW)/$(1)/eco.stamp
-	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp)
+$(FLOW)/$(1)/finish.stamp: FORCE $(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1))
+	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1)))
 
 $(FLOW)/$(1)/final.odb: level = $(1)
-$(FLOW)/$(1)/final.odb: $(FLOW)/$(1)/finish.stamp | $(FLOW)/$(1)/5_eco.odb
+$(FLOW)/$(1)/final.odb: $(FLOW)/$(1)/finish.stamp | $(FLOW)/$(1)/5_eco.odb $(FINAL_VIEWS_$(1))
 	$$(call run_stage,flow/lib/finish.tcl,finish)
 	flow/lib/gds.sh $(1) $(FLOW)/$(1) $(GDS_BLOCKS_$(1)) > $(FLOW)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW)/$(1)/gds.log; exit 1; }
 	for corner in slow fast; do \
@@ -146,25 +148,58 @@ route-$(1): $(FLOW)/$(1)/5_route.odb
 eco-$(1): $(FLOW)/$(1)/5_eco.odb
 final-$(1): $(FLOW)/$(1)/final.odb
 endef
+# The top's ECO stage reads the views of the routed port, and its finish the
+# final views with the port's GDS.
+ECO_STAMPS_cluster := $(FLOW)/port/views_route.stamp
+ECO_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
+FINAL_STAMPS_cluster := $(FLOW)/port/abstract.stamp
+FINAL_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 GDS_BLOCKS_cluster = $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/final.gds
 $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
 
+# Each stage of the top reads the port's views of its own step.
+$(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb $(FLOW)/cluster/5_route.odb: block_views = $(FLOW)/port/views_cts
+$(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
+$(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
+
 # PORT VIEWS
-# LEF, Liberty and GDS of the routed port for the top. One session for each
-# corner, so that each view keeps its own clock-to-output.
+# The LEF is frozen at the floor plan. Liberty is written three times: from the
+# clock tree with estimated wires, for the top's placement, tree and routing;
+# from the routed extraction, for the top's ECO; and from the final port, for
+# sign-off and hand-off. One session for each corner, so that each view keeps
+# its own clock-to-output. Every views folder holds the same LEF.
 ABSTRACT_CORNERS := slow typical fast
-$(FLOW)/port/abstract.stamp: level = port
-$(FLOW)/port/abstract.stamp: FORCE $(FLOW)/port/finish.stamp
-	$(call stamp,flow/lib/abstract.tcl $(KIT_SCRIPTS) $(call constraints,port) flow/port/setup.tcl,,$(FLOW)/port/finish.stamp)
+$(FLOW)/port/lef.stamp: level = port
+$(FLOW)/port/lef.stamp: FORCE $(FLOW)/port/floorplan.stamp
+	$(call stamp,flow/lib/block_lef.tcl $(KIT_SCRIPTS) flow/port/setup.tcl,,$(FLOW)/port/floorplan.stamp)
 
 $(FLOW)/port/views/rtx_port.lef: level = port
-$(FLOW)/port/views/rtx_port.lef: $(FLOW)/port/abstract.stamp | $(FLOW)/port/final.odb
-	for corner in $(ABSTRACT_CORNERS); do \
-	  CORNER=$$corner $(call run_stage,flow/lib/abstract.tcl,abstract_$$corner); \
-	done
+$(FLOW)/port/views/rtx_port.lef: $(FLOW)/port/lef.stamp | $(FLOW)/port/2_floorplan.odb
+	$(call run_stage,flow/lib/block_lef.tcl,block_lef)
 
-.PHONY: abstract-port
-abstract-port: $(FLOW)/port/views/rtx_port.lef
+# views_rules: folder, source stage, stamp of that stage
+define views_rules
+$(FLOW)/port/$(1).stamp: level = port
+$(FLOW)/port/$(1).stamp: FORCE $(FLOW)/port/$(3).stamp $(FLOW)/port/lef.stamp
+	$$(call stamp,flow/lib/abstract.tcl $(KIT_SCRIPTS) $$(call constraints,port) flow/port/setup.tcl,,$(FLOW)/port/$(3).stamp $(FLOW)/port/lef.stamp)
+
+$(FLOW)/port/$(1)/rtx_port_slow.lib: level = port
+$(FLOW)/port/$(1)/rtx_port_slow.lib: $(FLOW)/port/$(1).stamp | $(FLOW)/port/$(2).odb $(FLOW)/port/views/rtx_port.lef
+	mkdir -p $(FLOW)/port/$(1)
+	test $(1) = views || cp $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/$(1)/rtx_port.lef
+	for corner in $(ABSTRACT_CORNERS); do \
+	  CORNER=$$$$corner SOURCE=$(2) VIEWS=$(FLOW)/port/$(1) $$(call run_stage,flow/lib/abstract.tcl,$(1)_$$$$corner); \
+	done
+endef
+$(eval $(call views_rules,views_cts,4_cts,cts))
+$(eval $(call views_rules,views_route,5_route,route))
+$(eval $(call views_rules,views,final,finish))
+
+.PHONY: lef-port views-cts-port views-route-port abstract-port
+lef-port: $(FLOW)/port/views/rtx_port.lef
+views-cts-port: $(FLOW)/port/views_cts/rtx_port_slow.lib
+views-route-port: $(FLOW)/port/views_route/rtx_port_slow.lib
+abstract-port: $(FLOW)/port/views/rtx_port_slow.lib
 
 # PICTURES
 .PHONY: image-port image-cluster image-final-port image-final-cluster
@@ -218,6 +253,15 @@ fourstate-fails:
 .PHONY: function-port function-cluster early-port early-cluster
 function-port function-cluster: function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/ci/$*-function
+
+# The sequence wrap runs alone, since its 65,536 sends do not fit the time
+# that sign-off shares among its bench runs. An unknown test must fail.
+.PHONY: bench-wrap
+bench-wrap:
+	scripts/bench_alone.sh wrap
+	@if scripts/bench_alone.sh --no-build unknown_test > build/bench/unknown_test.out 2>&1; then \
+	  echo "bench_alone passed an unknown test"; exit 1; \
+	else echo "unknown_test: rejected as expected"; fi
 
 # The port's draw of mutants covers its RTL, which is most of the design.
 .PHONY: mutants-port mutants-cluster
@@ -333,7 +377,7 @@ ir-total:
 # Two lanes run side by side: the port's flow with its checks, and the
 # function checks with the top's synthesis. Each step is counted.
 CI_FLOW_STEPS := report-port early-port check-floorplan check-floorplan-fails
-CI_FUNCTION_STEPS := function-port function-cluster mutants-port synth-cluster early-cluster fourstate fourstate-fails
+CI_FUNCTION_STEPS := function-port function-cluster mutants-port bench-wrap synth-cluster early-cluster fourstate fourstate-fails
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci

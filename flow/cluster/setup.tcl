@@ -15,7 +15,12 @@ set async_inputs {core_rst_n ring_rst_n}
 set vt_list {LVT RVT}
 set blackboxes {rtx_port}
 set blocks {rtx_port}
+# Each stage names the port's views of its own step (Makefile); the final
+# views are the default.
 set block_views build/flow/port/views
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+  set block_views $::env(BLOCK_VIEWS)
+}
 set clock_period 853.3334
 # No clock gates: the tree builder puts gates on the macro tree with the
 # ports, and the top's 1,870 flops then reached from 335 to 965 ps at SS. With
