@@ -50,17 +50,38 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_buffer_removal
 
-# A fixed cell (a clamp of the top, say) that the repair sized up may overlap
-# its neighbour, so it is free for the legalizer and fixed again after.
-set freed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+# LEGALIZATION
+# Only new and resized cells may move: every other cell is locked while the
+# legalizer runs, so that its wires stay. A fixed cell (a clamp of the top,
+# say) that the repair sized up may overlap its neighbour, so it is free for
+# the legalizer and fixed again after.
+proc base_master {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+proc same_footprint {placed inst} {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus PLACED
-  lappend freed $inst
+  if {![dict exists $placed $name]} { return 0 }
+  return [expr {[base_master [lindex [dict get $placed $name] 0]] eq [base_master [[$inst getMaster] getName]]}]
+}
+set freed {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set status [$inst getPlacementStatus]
+  if {[same_footprint $placed $inst]} {
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {$status eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $freed {
   $inst setPlacementStatus FIRM
 }
@@ -70,7 +91,7 @@ check_placement
 # Every net on a cell that is new, resized or moved loses its wires. A cell
 # that only changed its Vt keeps the same pins, so its wires stay.
 proc footprint {master location} {
-  list [regsub {_ASAP7_75t_(SL|L|R)$} $master {}] $location
+  list [base_master $master] $location
 }
 set touched {}
 set changed_cells 0
@@ -99,7 +120,8 @@ global_connect
 # DETAILED ROUTE
 # A pin left without an access point (DRT-1231) can stop the router on a net
 # that was not touched. That pin's net loses its wires too and the route runs
-# again; only if it stops once more does every wire go.
+# again. A second stop fails the stage with the pins named, because routing
+# every wire again is a rebuild, not an ECO.
 proc eco_detailed_route {out} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/5_eco_drc.rpt -save_guide_updates -verbose 1} message]
@@ -121,13 +143,8 @@ if {$failed} {
   lassign [eco_detailed_route $out] failed message text
 }
 if {$failed} {
-  utl::warn FLW 33 "eco: detailed route stopped again ($message), so every wire is routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $out/5_eco_drc.rpt -save_guide_updates -verbose 1
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+  utl::error FLW 33 "eco: detailed route stopped again ($message): [join $pins {; }]"
 }
 check_antennas
 
