@@ -4,10 +4,14 @@ SHELL := /bin/bash
 FLOW := build/flow
 THREADS ?= 8
 SIGNOFF_CORES ?= 4
+# make signoff builds both levels at once: the port's stages take 8 threads,
+# the top's 4 and the port's sign-off run 3, so that at most 15 run together.
+THREADS_port ?= $(THREADS)
+THREADS_cluster ?= $(THREADS)
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
-STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(THREADS) BLOCK_VIEWS=$(block_views)
+STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(THREADS_$(level)) BLOCK_VIEWS=$(block_views)
 
 .DELETE_ON_ERROR:
 .PHONY: all ci help FORCE
@@ -35,8 +39,11 @@ help:
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
 KIT_SCRIPTS := flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl
-# Each level's stages hash its own SDC files and the shared clock file.
-constraints = constraints/clocks.sdc $(wildcard constraints/$(1)_*.sdc)
+# Each stage hashes the SDC files that it reads: the layout stages the flow's
+# SDC with its sourced files, the reports also the mode SDCs, the views also
+# the abstract's SDC.
+flow_constraints = constraints/clocks.sdc $(addprefix constraints/$(1)_,flow.sdc drivers.sdc pins.sdc)
+mode_constraints = $(call flow_constraints,$(1)) $(wildcard $(addprefix constraints/$(1)_,func.sdc func_vdds_off.sdc scan_shift.sdc))
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes: each stamp holds
@@ -49,7 +56,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
 endef
 
-run_stage = $(STAGE_ENV) $(OPENROAD) $(1) > $(FLOW)/$(level)/$(2).log 2>&1 || { tail -40 $(FLOW)/$(level)/$(2).log; exit 1; }
+# Each stage adds its start, end, threads and peak memory to build/timeline.txt.
+run_stage = $(STAGE_ENV) scripts/timed $(level)/$(2) $(THREADS_$(level)) $(OPENROAD) $(1) > $(FLOW)/$(level)/$(2).log 2>&1 || { tail -40 $(FLOW)/$(level)/$(2).log; exit 1; }
 
 # PORT AND CLUSTER STAGES
 define level_rules
@@ -60,12 +68,12 @@ $(FLOW)/$(1)/synth.stamp: FORCE
 $(FLOW)/$(1)/synth.v: level = $(1)
 $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.stamp
 	@test -f designs/$(1).json || { echo "designs/$(1).json is missing"; exit 1; }
-	$(STAGE_ENV) yosys -c flow/lib/synth.tcl > $(FLOW)/$(1)/synth.log 2>&1 || { tail -40 $(FLOW)/$(1)/synth.log; exit 1; }
+	$(STAGE_ENV) scripts/timed $(1)/synth 1 yosys -c flow/lib/synth.tcl > $(FLOW)/$(1)/synth.log 2>&1 || { tail -40 $(FLOW)/$(1)/synth.log; exit 1; }
 	@grep -E "cells$$$$|Chip area" $(FLOW)/$(1)/synth_stat.txt
 
 $(FLOW)/$(1)/floorplan.stamp: level = $(1)
 $(FLOW)/$(1)/floorplan.stamp: FORCE $(FLOW)/$(1)/synth.v $(BLOCK_STAMPS_$(1))
-	$$(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/scan.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,$(FLOW)/$(1)/synth.v,$(BLOCK_STAMPS_$(1)))
+	$$(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/scan.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,$(FLOW)/$(1)/synth.v,$(BLOCK_STAMPS_$(1)))
 
 $(FLOW)/$(1)/2_floorplan.odb: level = $(1)
 $(FLOW)/$(1)/2_floorplan.odb: $(FLOW)/$(1)/floorplan.stamp | $(FLOW)/$(1)/synth.v $(BLOCK_VIEWS_$(1))
@@ -73,7 +81,7 @@ $(FLOW)/$(1)/2_floorplan.odb: $(FLOW)/$(1)/floorplan.stamp | $(FLOW)/$(1)/synth.
 
 $(FLOW)/$(1)/place.stamp: level = $(1)
 $(FLOW)/$(1)/place.stamp: FORCE $(FLOW)/$(1)/floorplan.stamp
-	$$(call stamp,flow/lib/global_place.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/scan.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/floorplan.stamp)
+	$$(call stamp,flow/lib/global_place.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/scan.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/floorplan.stamp)
 
 $(FLOW)/$(1)/3_place.odb: level = $(1)
 $(FLOW)/$(1)/3_place.odb: $(FLOW)/$(1)/place.stamp | $(FLOW)/$(1)/2_floorplan.odb
@@ -82,7 +90,7 @@ $(FLOW)/$(1)/3_place.odb: $(FLOW)/$(1)/place.stamp | $(FLOW)/$(1)/2_floorplan.od
 
 $(FLOW)/$(1)/report.stamp: level = $(1)
 $(FLOW)/$(1)/report.stamp: FORCE $(FLOW)/$(1)/place.stamp
-	$$(call stamp,flow/lib/report.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
+	$$(call stamp,flow/lib/report.tcl $(KIT_SCRIPTS) $$(call mode_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
 
 $(FLOW)/$(1)/3_place.timing.txt: level = $(1)
 $(FLOW)/$(1)/3_place.timing.txt: $(FLOW)/$(1)/report.stamp | $(FLOW)/$(1)/3_place.odb
@@ -106,7 +114,7 @@ $(foreach level,port cluster,$(eval $(call level_rules,$(level))))
 define layout_rules
 $(FLOW)/$(1)/cts.stamp: level = $(1)
 $(FLOW)/$(1)/cts.stamp: FORCE $(FLOW)/$(1)/place.stamp
-	$$(call stamp,flow/$(1)/clock.tcl flow/lib/clock_gates.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
+	$$(call stamp,flow/$(1)/clock.tcl flow/lib/clock_gates.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
 
 $(FLOW)/$(1)/4_cts.odb: level = $(1)
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/cts.stamp | $(FLOW)/$(1)/3_place.odb
@@ -114,7 +122,7 @@ $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/cts.stamp | $(FLOW)/$(1)/3_place.odb
 
 $(FLOW)/$(1)/route.stamp: level = $(1)
 $(FLOW)/$(1)/route.stamp: FORCE $(FLOW)/$(1)/cts.stamp
-	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp)
+	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp)
 
 $(FLOW)/$(1)/5_route.odb: level = $(1)
 $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb
@@ -123,7 +131,7 @@ $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb
 
 $(FLOW)/$(1)/eco.stamp: level = $(1)
 $(FLOW)/$(1)/eco.stamp: FORCE $(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1))
-	$$(call stamp,flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
+	$$(call stamp,flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
 
 $(FLOW)/$(1)/5_eco.odb: level = $(1)
 $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_VIEWS_$(1))
@@ -131,12 +139,12 @@ $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_
 
 $(FLOW)/$(1)/finish.stamp: level = $(1)
 $(FLOW)/$(1)/finish.stamp: FORCE $(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1))
-	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1)))
+	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call mode_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1)))
 
 $(FLOW)/$(1)/final.odb: level = $(1)
 $(FLOW)/$(1)/final.odb: $(FLOW)/$(1)/finish.stamp | $(FLOW)/$(1)/5_eco.odb $(FINAL_VIEWS_$(1))
 	$$(call run_stage,flow/lib/finish.tcl,finish)
-	flow/lib/gds.sh $(1) $(FLOW)/$(1) $(GDS_BLOCKS_$(1)) > $(FLOW)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW)/$(1)/gds.log; exit 1; }
+	scripts/timed $(1)/gds 1 flow/lib/gds.sh $(1) $(FLOW)/$(1) $(GDS_BLOCKS_$(1)) > $(FLOW)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW)/$(1)/gds.log; exit 1; }
 	for corner in slow fast; do \
 	  CORNER=$$$$corner $$(call run_stage,flow/lib/final_report.tcl,final_report_$$$$corner); \
 	done
@@ -152,7 +160,7 @@ endef
 # final views with the port's GDS.
 ECO_STAMPS_cluster := $(FLOW)/port/views_route.stamp
 ECO_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
-FINAL_STAMPS_cluster := $(FLOW)/port/abstract.stamp
+FINAL_STAMPS_cluster := $(FLOW)/port/views.stamp
 FINAL_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 GDS_BLOCKS_cluster = $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/final.gds
 $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
@@ -181,7 +189,7 @@ $(FLOW)/port/views/rtx_port.lef: $(FLOW)/port/lef.stamp | $(FLOW)/port/2_floorpl
 define views_rules
 $(FLOW)/port/$(1).stamp: level = port
 $(FLOW)/port/$(1).stamp: FORCE $(FLOW)/port/$(3).stamp $(FLOW)/port/lef.stamp
-	$$(call stamp,flow/lib/abstract.tcl $(KIT_SCRIPTS) $$(call constraints,port) flow/port/setup.tcl,,$(FLOW)/port/$(3).stamp $(FLOW)/port/lef.stamp)
+	$$(call stamp,flow/lib/abstract.tcl $(KIT_SCRIPTS) $$(call flow_constraints,port) constraints/port_abstract.sdc flow/port/setup.tcl,,$(FLOW)/port/$(3).stamp $(FLOW)/port/lef.stamp)
 
 $(FLOW)/port/$(1)/rtx_port_slow.lib: level = port
 $(FLOW)/port/$(1)/rtx_port_slow.lib: $(FLOW)/port/$(1).stamp | $(FLOW)/port/$(2).odb $(FLOW)/port/views/rtx_port.lef
@@ -285,23 +293,43 @@ CLUSTER_FINAL := $(FLOW)/cluster/final.odb
 # one set of RC rules for both corners, as sign-off's extraction has.
 SIGNOFF_NETLISTS := $(FLOW)/cluster/final.v $(FLOW)/port/final.v
 SIGNOFF_SPEFS := $(FLOW)/cluster/final.spef $(FLOW)/port/final.spef
-SIGNOFF_CHECKS := flat-timing clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
+SIGNOFF_CHECKS := check-views flat-timing clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
   layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off ir-maps ir-total
 
-.PHONY: signoff signoff-port signoff-cluster $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-layout signoff-port-built signoff-port signoff-cluster check-views $(SIGNOFF_CHECKS)
 signoff:
-	@rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	@rm -rf $(SIGNOFF_OUT) build/timeline.txt && mkdir -p $(SIGNOFF_OUT)
 	@date -u +%s > $(SIGNOFF_OUT)/start
-	@scripts/run_steps $(SIGNOFF_OUT) final-port abstract-port
-	@scripts/run_steps $(SIGNOFF_OUT) signoff-port & scripts/run_steps $(SIGNOFF_OUT) final-cluster & wait
+	@scripts/run_steps $(SIGNOFF_OUT) signoff-layout
 	@scripts/run_steps $(SIGNOFF_OUT) signoff-cluster $(SIGNOFF_CHECKS)
 	@passed=$$(grep -l '^pass' $(SIGNOFF_OUT)/*.result | wc -l); failed=$$(grep -l '^fail' $(SIGNOFF_OUT)/*.result | wc -l); \
 	echo "make signoff: $$passed steps passed, $$failed failed, $$(( $$(date -u +%s) - $$(cat $(SIGNOFF_OUT)/start) )) s"; \
 	grep -h "^SIGNOFF " build/signoff/port/*.log build/signoff/cluster/*.log 2>/dev/null | tail -2; \
 	test $$failed -eq 0
 
+# Both levels are built in one make with two jobs, so the top's floor plan,
+# placement, tree and routing run beside the port's routing, and the port's
+# sign-off beside the top's ECO and finish. The top's whole sign-off follows,
+# because its levels and ir checks read the port's finished run.
+signoff-layout:
+	$(MAKE) -j2 -k --no-print-directory THREADS_port=8 THREADS_cluster=4 SIGNOFF_CORES=3 final-cluster signoff-port-built
+
+signoff-port-built: $(FLOW)/port/final.odb $(FLOW)/port/views/rtx_port_slow.lib
+	scripts/timed port/signoff $(SIGNOFF_CORES) signoff run signoff/port.toml -j $(SIGNOFF_CORES) --out build/signoff/port
+
 signoff-port signoff-cluster: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+	scripts/timed $*/signoff $(SIGNOFF_CORES) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+
+# The top's ECO ran on the views of the routed port. Each final view must
+# match them within 5 ps on every arc, or the top's ECO runs again on the
+# final views. A view with one setup arc moved by 20 ps must fail.
+check-views:
+	for corner in $(ABSTRACT_CORNERS); do \
+	  scripts/compare_views.py $(FLOW)/port/views_route/rtx_port_$$corner.lib $(FLOW)/port/views/rtx_port_$$corner.lib || exit 1; \
+	done
+	@if scripts/compare_views.py tests/cases/views_used.lib tests/cases/views_setup_moved.lib; then \
+	  echo "compare_views passed a moved arc"; exit 1; \
+	else echo "tests/cases/views_setup_moved.lib: rejected as expected"; fi
 
 flat-timing:
 	scripts/flat_timing.sh $(SIGNOFF_NETLISTS) --spef $(SIGNOFF_SPEFS)
