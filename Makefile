@@ -30,6 +30,8 @@ help:
 	@echo "make bench-wrap         the sequence wrap test of the top testbench, alone"
 	@echo "make ci                 the landing checks"
 	@echo "make model              the protocol models"
+	@echo "make handoff            the views for chip integration, into build/handoff"
+	@echo "make check-timing-model check-upf check-abstract   the hand-off views against the layout"
 	@echo "make fourstate          the four-state reset and power-off simulations (fourstate-fails: on faulty copies)"
 
 -include model/model.mk
@@ -294,7 +296,8 @@ CLUSTER_FINAL := $(FLOW)/cluster/final.odb
 SIGNOFF_NETLISTS := $(FLOW)/cluster/final.v $(FLOW)/port/final.v
 SIGNOFF_SPEFS := $(FLOW)/cluster/final.spef $(FLOW)/port/final.spef
 SIGNOFF_CHECKS := check-views flat-timing clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
-  layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off ir-maps ir-total
+  layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off ir-maps ir-total \
+  handoff check-timing-model check-upf check-abstract
 
 .PHONY: signoff signoff-layout signoff-port-built signoff-port signoff-cluster check-views $(SIGNOFF_CHECKS)
 signoff:
@@ -412,5 +415,7 @@ ci:
 	@scripts/run_steps build/ci $(CI_FLOW_STEPS) & scripts/run_steps build/ci $(CI_FUNCTION_STEPS) & wait
 	@passed=$$(grep -l '^pass' build/ci/*.result | wc -l); failed=$$(grep -l '^fail' build/ci/*.result | wc -l); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(CI_FLOW_STEPS) $(CI_FUNCTION_STEPS))
+
+include flow/handoff.mk
 
 FORCE:

@@ -1,0 +1,2 @@
+# The abstract leaves out the VDDS pin.
+/^  PIN VDDS$/,/^  END VDDS$/d
