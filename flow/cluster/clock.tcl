@@ -5,6 +5,7 @@ read_checked_sdc $flow_sdc
 set_kit_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # EAST STRIP REGISTERS
 # The enables of the tx clamps stand beside their clamps in the east strip
@@ -47,16 +48,70 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+detailed_placement
+
+# FAR RING SINKS
+# In the crowded spine the legalizer can leave a ring_clk leaf far from part
+# of its cluster: one reached flops 160 um away at 167 ps of slew at TT. Every
+# ring_clk sink farther than 40 um from its driver gets a buffer of its own,
+# one for each group of such sinks within 30 um of each other.
+set far_limit [expr {40 * $dbu}]
+set group_size [expr {30 * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *ring_clk* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    if {$term eq $driver || ![[[$term getInst] getMaster] isSequential]} continue
+    lassign [[$term getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far [list $y $x $term] }
+  }
+  set groups {}
+  foreach item [lsort -integer -index 0 $far] {
+    lassign $item y x term
+    set last [lindex $groups end]
+    if {[llength $last] && abs($y - [lindex $last 0 0]) <= $group_size && abs($x - [lindex $last 0 1]) <= $group_size} {
+      lset groups end [concat $last [list $item]]
+    } else {
+      lappend groups [list $item]
+    }
+  }
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 0}]
+    set name clkbuf_far_$far_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $leaf
+    foreach item $group {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $leaf
+    }
+    incr far_buffers
+  }
+}
+utl::info FLW 22 "clock: $far_buffers buffers for ring_clk sinks far from their leaf"
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
 # ARRIVALS
-# Latest arrival at SS, and the mean over the top's own registers.
+# Latest arrival of the rising edge at SS, and the mean over the top's own
+# registers. The worst arrival of either edge would be the falling one, half a
+# period later.
 proc pin_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL"} { return "" }
   set arrival [$path arrival]
   if {[string match -nocase *n* $arrival] || abs($arrival) > 1e-6} { return "" }
@@ -74,14 +129,16 @@ proc register_mean {clock} {
   }
   expr {$sum / $count}
 }
-set dbu [$block getDbUnitsPerMicron]
 set spine_edge [expr {[[[$block findInst u_port0] getBBox] xMin] - round(($port_halo + 2.0) * $dbu)}]
 
 # PORT TRUNK
-# A balanced binary trunk down the east edge of the spine. Each buffer stands
+# A balanced binary trunk down the east edge of the spine. Each node stands
 # midway between the two that it drives, so both branches of a level have the
 # same length, and each port's last buffer faces its clock pin across the
-# column channel.
+# column channel. Branches longer than one segment get repeaters at equal
+# spacing, the same number on both sides of a node. A segment of 105 um of M5
+# to M7 at double width keeps the slew at a BUFx12's input near 60 ps at SS.
+set trunk_segment [expr {round(105.0 * $dbu)}]
 proc place_buffer {name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
@@ -91,6 +148,18 @@ proc place_buffer {name x y} {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
+}
+proc connect_branch {parent parent_y child child_y x segment} {
+  set count [expr {int(ceil(abs($child_y - $parent_y) / double($segment))) - 1}]
+  set net [[$parent findITerm Y] getNet]
+  for {set step 1} {$step <= $count} {incr step} {
+    set y [expr {$parent_y + ($child_y - $parent_y) * $step / ($count + 1)}]
+    set repeater [place_buffer [$child getName]_repeater_$step $x $y]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  [$child findITerm A] connect $net
+  return $count
 }
 set level {}
 set index 0
@@ -102,6 +171,7 @@ foreach item $port_clocks {
   incr index
 }
 set depth 0
+set repeaters 0
 while {[llength $level] > 1} {
   set next {}
   set index 0
@@ -109,7 +179,8 @@ while {[llength $level] > 1} {
     set y [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
     set buffer [place_buffer clkbuf_trunk_${depth}_$index $spine_edge $y]
     foreach child [list $first $second] {
-      [[lindex $child 1] findITerm A] connect [[$buffer findITerm Y] getNet]
+      lassign $child child_y child_buffer
+      incr repeaters [connect_branch $buffer $y $child_buffer $child_y $spine_edge $trunk_segment]
     }
     lappend next [list $y $buffer]
     incr index
@@ -119,6 +190,17 @@ while {[llength $level] > 1} {
 }
 set trunk_root [lindex $level 0 1]
 [$trunk_root findITerm A] connect [$block findNet $root]
+
+# Trunk nets at double width and spacing on M4 to M7 halve their resistance.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clkbuf_(trunk|port)_} [$net getName]]} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    incr trunk_nets
+  }
+}
+utl::info FLW 29 "clock: port trunk of depth $depth with $repeaters repeaters, $trunk_nets nets at double width"
 detailed_placement
 estimate_parasitics -placement
 
@@ -130,10 +212,10 @@ set view [read $handle]
 close $handle
 set start [string first {pin("core_clk")} $view]
 set section [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
-set delays [regexp -all -inline {values\("([0-9.]+)"\)} $section]
+set delays [regexp -all -inline {cell_rise[^\}]*values\("([0-9.]+)"\)} $section]
 set delays [lmap {all value} $delays {set value}]
-if {[llength $delays] != 4} { error "clock: [llength $delays] clock-tree delays for core_clk in the port's view, not 4" }
-set insertion [expr {[tcl::mathop::+ {*}$delays] / 4 * 1e-12}]
+if {[llength $delays] != 2} { error "clock: [llength $delays] rising clock-tree delays for core_clk in the port's view, not 2" }
+set insertion [expr {[tcl::mathop::+ {*}$delays] / 2 * 1e-12}]
 proc pins_mean {port_clocks} {
   set sum 0.0
   foreach item $port_clocks {
@@ -192,6 +274,7 @@ dict for {key terms} $groups {
   set spine_buffer [place_buffer clkbuf_strip_${index}_spine $spine_edge $y]
   set xs [lmap term $terms {lindex [[$term getInst] getLocation] 0}]
   set strip_buffer [place_buffer clkbuf_strip_$index [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] $y]
+  [[$spine_buffer findITerm Y] getNet] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   [$strip_buffer findITerm A] connect [[$spine_buffer findITerm Y] getNet]
   foreach term $terms {
     $term connect [[$strip_buffer findITerm Y] getNet]
@@ -203,7 +286,10 @@ dict for {key terms} $groups {
   # The branch's delay, from its tap to the flops, is taken with the tap at
   # the root and again at each new tap. The tap is the latest of the tree's
   # buffers within 100 um of the flops' height that does not make them late,
-  # and delay buffers ahead of the branch make up the rest.
+  # and delay buffers ahead of the branch make up the rest. The port trunk's
+  # nodes stand at the spine's east edge, beside the branch, so a branch taps
+  # there rather than on the root net, which it would stretch across half the
+  # die (346 ps at the pin at SS with two branches on it).
   set target [register_mean [get_clocks $root]]
   set sink [get_pins [[lindex $terms 0] getName /]]
   set tap [$block findNet $root]
@@ -211,7 +297,8 @@ dict for {key terms} $groups {
     set branch [expr {[pin_arrival $sink] - [pin_arrival [get_pins clkbuf_strip_${index}_spine/A]]}]
     set best ""
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [string first $root [$net getName]] < 0} continue
+      if {[$net getSigType] ne "CLOCK"} continue
+      if {[string first $root [$net getName]] < 0 && !($root eq "core_clk" && [regexp {^clkbuf_(trunk|port)_} [$net getName]])} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
       if {abs([lindex [[$driver getInst] getLocation] 1] - $y) > 100 * $dbu} continue
