@@ -1,101 +1,172 @@
-# STRIP BRANCHES ON THE EXTRACTED ROUTES
-# The east strip's clock branches were tapped on placement estimates, and the
-# first extracted top put two of them 90 and 116 ps behind the registers' mean
-# arrival. Each branch is tapped again on the extraction, with a new chain of
-# delay buffers. The chain's buffer delay and the branch's own delay are taken
-# from the present routes, so the result is good to about one buffer.
+# ARRIVALS ON THE EXTRACTED ROUTES
+# Rising edge at SS, as in the tree stage.
 proc latest_arrival {pin} {
   sta::worst_slack_cmd max
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} { return "" }
   set arrival [$path arrival]
   if {[string match -nocase *n* $arrival] || abs($arrival) > 1e-6} { return "" }
   return $arrival
 }
-
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
-  set arrival [latest_arrival $pin]
-  if {$arrival eq ""} continue
-  set sum [expr {$sum + $arrival}]
-  incr count
+proc term_arrival {term} {
+  latest_arrival [get_pins [$term getName /]]
 }
-set target [expr {$sum / $count}]
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::blocks} continue
+    set arrival [latest_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+proc port_pins_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sum [expr {$sum + [term_arrival [$inst findITerm core_clk]]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# A delay buffer goes ahead of a cell, between it and the net that drove it,
+# at a given place. The legalizer of the ECO stage moves it to a free site.
+proc delay_ahead {inst name x y} {
+  global block buffer_master eco_nets
+  set term [$inst findITerm A]
+  set net [$term getNet]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $term disconnect
+  $term connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lappend eco_nets $net $new_net
+  return $buffer
+}
+
+# The stage delay of one BUFx12 in a delay chain, from the chain that the tree
+# stage built ahead of the register tree, on the present routes.
+set step 25e-12
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_delay_* [$inst getName]]} continue
+  set input [term_arrival [$inst findITerm A]]
+  set output [term_arrival [$inst findITerm Y]]
+  if {$input ne "" && $output ne ""} { lappend delays [expr {$output - $input}] }
+}
+if {[llength $delays]} { set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] }
+
+# PORT TRUNK AGAINST THE ROUTED VIEWS
+# The trunk was balanced on the views of the port's clock tree, whose
+# insertion lies tens of ps from the routed port's. The pins come back in
+# place first, by delay buffers at the root of the trunk or of the register
+# tree, because every boundary path and the strip branches count from there.
+set handle [open $block_views/rtx_port_slow.lib]
+set view [read $handle]
+close $handle
+set start [string first {pin("core_clk")} $view]
+set section [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
+set delays [regexp -all -inline {cell_rise[^\}]*values\("([0-9.]+)"\)} $section]
+set delays [lmap {all value} $delays {set value}]
+if {[llength $delays] != 2} { error "eco: [llength $delays] rising clock-tree delays for core_clk in $block_views, not 2" }
+set insertion [expr {[tcl::mathop::+ {*}$delays] / 2 * 1e-12}]
+
+set trunk_root ""
+set root_depth -1
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_trunk_([0-9]+)_0$} [$inst getName] -> depth] && $depth > $root_depth} {
+    set trunk_root $inst
+    set root_depth $depth
+  }
+}
+set register_root [$block findInst clkbuf_0_core_clk]
+if {$trunk_root eq "" || $register_root eq "NULL"} { error "eco: no port trunk or register tree root" }
+
+set gap [expr {[register_mean] - $insertion - [port_pins_mean]}]
+set buffers [expr {int(round(abs($gap) / $step))}]
+set ahead [expr {$gap > 0 ? $trunk_root : $register_root}]
+set delayed [$ahead getName]
+lassign [$ahead getLocation] x y
+for {set count 0} {$count < $buffers} {incr count} {
+  set ahead [delay_ahead $ahead clkbuf_eco_delay_$count $x $y]
+}
+utl::info FLW 34 "eco: port pins [format %.1f [expr {$gap * 1e12}]] ps from the registers' mean less the view's insertion of [format %.1f [expr {$insertion * 1e12}]] ps; $buffers delay buffers of [format %.1f [expr {$step * 1e12}]] ps ahead of $delayed"
+
+# STRIP BRANCHES ON THE EXTRACTED ROUTES
+# Each east strip branch was tapped on placement estimates. A branch within
+# half a delay buffer of the registers' mean keeps its chain. An early branch
+# gets more delay buffers, spread along the branch from its spine buffer
+# toward the strip, so that the legalizer never stacks them on one site. A
+# late branch loses buffers from its chain, and one that is still late with
+# its chain empty is reported.
+set target [register_mean]
 set index 0
 while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
   set strip [$block findInst clkbuf_strip_$index]
+  set sink ""
   foreach term [[[$strip findITerm Y] getNet] getITerms] {
-    if {[$term isInputSignal]} { set sink [get_pins [$term getName /]] }
+    if {[$term isInputSignal]} { set sink $term; break }
   }
-  set spine_input [get_pins [[$spine findITerm A] getName /]]
-  set branch [expr {[latest_arrival $sink] - [latest_arrival $spine_input]}]
-  set before [expr {[latest_arrival $sink] - $target}]
-  lassign [$spine getLocation] x y
+  if {$sink eq ""} { error "eco: strip branch $index drives no flop" }
+  set error [expr {[term_arrival $sink] - $target}]
 
-  # The present chain, from the spine buffer back to its tap.
+  # The chain from the spine buffer back to its tap.
   set chain {}
   set head $spine
   while {1} {
     set driver [[[$head findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![string match clkbuf_strip_${index}_delay_* [$inst getName]]} break
+    if {![regexp "^clkbuf_strip_${index}_(delay|eco)_" [$inst getName]]} break
     lappend chain $inst
     set head $inst
   }
-  set old_tap [[$head findITerm A] getNet]
-  set tap_arrival [latest_arrival [get_pins [[lindex [$old_tap getITerms] 0] getName /]]]
-  set step 27e-12
-  if {[llength $chain] > 0} {
-    set step [expr {([latest_arrival $spine_input] - $tap_arrival) / [llength $chain]}]
-  }
 
-  # The latest tree buffer within 100 um of the branch's height that leaves
-  # the flops early, or the root, and the buffers that make up the rest.
-  set wanted [expr {$target - $branch}]
-  set root [$block findNet core_clk]
-  set best [list [latest_arrival [get_pins [[lindex [$root getITerms] 0] getName /]]] $root]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string first core_clk [$net getName]] < 0} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {abs([lindex [[$driver getInst] getLocation] 1] - $y) > 100 * $dbu} continue
-    set arrival [latest_arrival [get_pins [$driver getName /]]]
-    if {$arrival eq "" || $arrival > $wanted + 12e-12} continue
-    if {$arrival > [lindex $best 0]} { set best [list $arrival $net] }
-  }
-  lassign $best tap_time new_tap
-  set buffers [expr {max(0, round(($wanted - $tap_time) / $step))}]
-
-  # Rebuild the chain.
-  lappend eco_nets $old_tap $new_tap
-  foreach inst $chain {
-    odb::dbInst_destroy $inst
-  }
-  set head $spine
-  for {set n 0} {$n < $buffers} {incr n} {
-    set inst [odb::dbInst_create $block $buffer_master clkbuf_strip_${index}_retap_$n]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clkbuf_strip_${index}_retap_${n}_net]
-    $net setSigType CLOCK
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $net
-    [$inst findITerm Y] connect $net
-    set head $inst
-  }
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $new_tap
-  foreach net [$block getNets] {
-    if {[string match clkbuf_strip_${index}_delay_* [$net getName]] && [llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
+  set chain_length [llength $chain]
+  set change [expr {int(round(-$error / $step))}]
+  if {$change > 0} {
+    lassign [$spine getLocation] spine_x spine_y
+    lassign [$strip getLocation] strip_x strip_y
+    set ahead $spine
+    for {set count 0} {$count < $change} {incr count} {
+      set x [expr {$spine_x + ($strip_x - $spine_x) * ($count + 1) / ($change + 2)}]
+      set ahead [delay_ahead $ahead clkbuf_strip_${index}_eco_$count $x $spine_y]
+    }
+  } elseif {$change < 0} {
+    set removed 0
+    while {$removed < -$change && [llength $chain]} {
+      set last [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      set input_net [[$last findITerm A] getNet]
+      set output_net [[$last findITerm Y] getNet]
+      set loads {}
+      foreach term [$output_net getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+      }
+      odb::dbInst_destroy $last
+      foreach term $loads {
+        $term connect $input_net
+      }
+      odb::dbNet_destroy $output_net
+      lappend eco_nets $input_net
+      incr removed
+    }
+    if {$removed < -$change} {
+      utl::warn FLW 35 "eco: strip branch $index is [format %.1f [expr {$error * 1e12}]] ps late with no delay buffer left"
     }
   }
-  utl::info FLW 32 "eco: strip branch $index was [format %.1f [expr {$before * 1e12}]] ps from the registers' mean with [llength $chain] delay buffers, now on [$new_tap getName] with $buffers"
+  utl::info FLW 32 "eco: strip branch $index was [format %.1f [expr {$error * 1e12}]] ps from the registers' mean with $chain_length delay buffers; change of $change"
   incr index
 }

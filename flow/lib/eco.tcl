@@ -78,6 +78,15 @@ foreach inst [$block getInsts] {
     lappend freed $inst
   }
 }
+# New and resized cells keep one site clear on each side, because one placed
+# against a locked neighbour left an SI pin without an access point (DRT-1231).
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} { lappend moving [$inst getName] }
+}
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
