@@ -67,7 +67,7 @@ for mode in $modes; do
     log=build/layout_checks/clock_slew_${level}_${mode}_$corner.log
     LEVEL=$level CORNER=$corner MODE=$mode DATABASE=$database SDC=$sdc SPEF=$spef_file PLACED=$placed \
       BLOCK_VIEWS=$views SIGNOFF_CLOCK_SLEW=$signoff_slew \
-      openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl > "$log" 2>&1
+      openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_slew.tcl > "$log" 2>&1
     result=$?
     last=$(tail -n 1 "$log")
     grep -q "SDC limits clock-path slew" "$log" && limited=1

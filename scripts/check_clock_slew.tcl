@@ -1,6 +1,18 @@
 source scripts/layout_session.tcl
+set_thread_count 2
 set mode $::env(MODE)
-set faults 0
+
+# Every driver of a clock net must carry parasitics, or its slew is of the pin
+# loads only and far too low.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $annotation] != 2} { give_up "cannot read report_parasitic_annotation" }
+set bare [dict create]
+foreach line [split $annotation \n] {
+  set name [string map {\\ {}} [string trim $line]]
+  if {$name ne "" && ![string match Found* $name]} { dict set bare $name 1 }
+}
 
 # CLOCK SLEW LIMIT IN THE SDC
 # The constraints are written back as read, so that a limit set in any sourced
@@ -39,14 +51,41 @@ if {$limit ne ""} {
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] 1 }
 set slews {}
+set drivers {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} continue
+  if {[get_property $pin direction] eq "output" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+    lappend drivers [get_full_name $pin]
+  }
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} { give_up "no slew at [get_full_name $pin]" }
   lappend slews [list [get_full_name $pin] $slew]
 }
 if {[llength $slews] == 0} { give_up "no clock tree pins found" }
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend drivers [get_full_name $source] }
+}
+set drivers [lsort -unique $drivers]
+set unannotated [lmap name $drivers { if {![dict exists $bare [string map {\\ {}} $name]]} continue; set name }]
+puts "FIGURE ${level}_${mode}_${corner}_clock_net_drivers [llength $drivers]"
+if {[llength $unannotated]} {
+  give_up "[llength $unannotated] of [llength $drivers] clock net drivers have no parasitics, [lindex $unannotated 0] first"
+}
 set slews [lsort -real -decreasing -index 1 $slews]
+
+# With test_mode held at 1 the timer disables the rising CLK to GCLK arc of
+# the kit's clock gates, so the registers behind them see the falling edge
+# only. Their nets and drivers are those of the functional mode, which reads
+# both edges, so the count is reported and the check goes on.
+set falling_only 0
+foreach pin [all_registers -clock_pins] {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  if {![$paths has_next]} { incr falling_only }
+  $paths finish
+}
+if {$falling_only} {
+  puts "INFO $falling_only of [dict size $sinks] register clock pins get no rising clock edge in $mode, so their slew is of the falling edge"
+}
 
 set report build/layout_checks/clock_slew_${level}_${mode}_$corner.txt
 set handle [open $report w]
@@ -68,6 +107,7 @@ close $handle
 
 set prefix ${level}_${mode}_$corner
 puts "FIGURE ${prefix}_clock_tree_pins [llength $slews]"
+puts "FIGURE ${prefix}_register_clock_pins [dict size $sinks]"
 puts [format "FIGURE %s_clock_slew_max_ps %.1f" $prefix [lindex $slews 0 1]]
 puts [format "FIGURE %s_clock_pin_slew_max_ps %.1f" $prefix $worst_sink]
 puts "INFO slew of every clock tree pin in $report"

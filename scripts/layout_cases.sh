@@ -61,6 +61,11 @@ expect metrics_utilization "FAIL port utilization .* outside 0.90 to 0.99" \
 expect clock_slew_limit "FAIL .* slew .* over 5.0000 ps \(func slow\)" \
   scripts/check_clock_slew.sh port "$port_database" signoff/port.limits.toml $placed \
   --modes func --corners slow --sdc func tests/cases/clock_slew_limit_func.sdc
+if [ -z "$placed" ]; then
+  edited "$port_database" tests/cases/clock_slew_unrouted_leaf.tcl "$out/clock_slew_unrouted_leaf.odb"
+  expect clock_slew_unrouted_leaf "clock net drivers have no parasitics, clkbuf_leaf_14_core_clk_regs/Y first" \
+    scripts/check_clock_slew.sh port "$out/clock_slew_unrouted_leaf.odb" signoff/port.limits.toml --modes func --corners typical
+fi
 
 # FLAT TIMING
 expect flat_impossible_period "FAIL setup slack .* in func at slow" \

@@ -43,7 +43,15 @@ if {$::env(SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics "extracted with rcx_patterns.rules"
+  # The extraction stays in the database, where the timer never looks, so it
+  # is written out and read back; without this every net was timed on its pin
+  # loads alone.
+  set spef_copy build/layout_checks/session_[pid].spef
+  file mkdir build/layout_checks
+  write_spef $spef_copy
+  read_spef $spef_copy
+  file delete $spef_copy
+  set parasitics "extracted with rcx_patterns.rules and read back"
 } elseif {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
