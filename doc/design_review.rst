@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed as shown. The last column names the test or run that covers it. A second reading of the plan added S1 and S2.
 
+C1 to C5 come from a check of the plan for the second closure round against the run records, which asked whether that round, carried out as planned, reaches SIGNOFF PASS at both levels from one ``make signoff`` within one working session. The round's plan was changed as shown.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -77,3 +79,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The ring clamps follow ``RING_INCLUDE`` on ``ring_clk`` together with the bypass selects, and only a ring reset closes them at once. A core reset closes only the ``tx`` and ``in_credit`` clamps.
      - Bench run ``power`` (core reset with the ring through ports 4 to 7 and a frame in flight).
+   * - C1
+     - With the top's placement to routing off the longest chain, a clean ``make signoff`` still runs in series the port's detailed route (105 minutes, 2 h 10 min beside the top's routing), the port's ECO route and views, the top's ECO (61 minutes), the top's finish and the top's whole sign-off run. That is about 5.6 to 6.5 hours, longer than a working session. An ECO route also passes over the whole block however few cells change.
+     - high
+     - The top's ECO runs beside the port's, on views written from the port's routed extraction, and the port's ECO leaves its boundary as it is, so those views stay valid. ECOs prefer Vt swaps, which keep their wires, and an ECO that adds or resizes a cell is budgeted as a full route pass. The timeline is planned before the run starts.
+     - Timeline of the clean run in runs record make signoff from a clean checkout, against about five hours. Not run yet.
+   * - C2
+     - The top's registers are delayed behind the port pins by the port's insertion as the port's views gave it when the top's tree was built. That figure moves by tens of ps by the time the port is routed, and the top's ECO taps only the east strip's branches again. Every boundary path into the ports then loses as much setup, where the worst (``south_data`` registers to ``u_port7/in_data``) is already at -46.5 ps.
+     - high
+     - The top's ECO first balances the port trunk and the register root again against the insertion in the views that it reads.
+     - Insertion at the port pins and at the top's registers before and after the top's ECO, in runs record Top clock tree and routing. Not run yet. The record holds only the figures before the ECO (pins 917 to 946 ps, registers 1,300.5 ps mean, extracted at SS).
+   * - C3
+     - The top's ECO takes every strip chain apart and puts all of its new delay buffers on one site, so whatever the tree stage built there is undone. In the second build the legalizer spread those buffers into long nets (552 ps of slew at ``clkbuf_strip_3_retap_11/A``), and port 6's tx enable flops stayed late (output setup -105.2 ps at 409 outputs).
+     - high
+     - The same mend applies to the ECO stage. A branch within one buffer delay of the registers' mean keeps its chain, and any other branch gets its delay buffers placed along the branch.
+     - Slew and output setup at the east strip after the top's ECO, in runs record Top clock tree and routing. Not run yet with the mended stage.
+   * - C4
+     - The IR scripts (``make ir-maps``, ``make ir-total``) read sign-off's report and voltage files, which every sign-off run empties at its start and writes at its end, and the top's ``levels`` and ``ir`` checks need the port's finished run. Run beside a sign-off run, they fail or read a wrong figure. The top's ``ir`` of the second build ran before the port's run had its power figure and counted the ports with no power (0.62%).
+     - medium
+     - The top's whole run starts after the port's has ended, and the IR scripts run after both.
+     - Timeline of the clean run in runs record make signoff from a clean checkout. Not run yet.
+   * - C5
+     - The thread plan caps threads but not memory. It overlaps the port's route with the top's flow, and the top's DRC and LVS with flat timing of about 440,000 cells. In the second build an openroad run was killed (-9) while three other runs held the memory.
+     - high
+     - Every step's peak memory is recorded, steps that overlap stay under about 44 GB together, and flat timing never overlaps the top's DRC and LVS.
+     - Peak memory of every step in runs record make signoff from a clean checkout. Not run yet.

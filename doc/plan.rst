@@ -54,7 +54,7 @@ Latency counts from the edge that captures a flit in the west input register to 
 
 A new flit is therefore 7 cycles from west to east, within the limit of 9. A retransmit's data comes from the SRAM read data in the cycle after P3's edge and a new flit's from the P3 register, so both reach P4 two edges after P2 and a switch between them costs no cycle. P4 loads only on a send.
 
-The longest hops are T1 to T2 and T2 to P0, about 200 um each, about 100 ps at SS with repeaters, so no further stage is needed.
+The longest hops are T1 to T2 and T2 to P0, about 200 um each. We estimated them at about 100 ps at SS with repeaters and planned no further stage. The layout has not confirmed that estimate yet. In the sign-off of the second build the top's worst setup path ran from the south half's T2 register (``south_data``) into ``u_port7/in_data``, at -46.5 ps (28 endpoints, TNS -0.20 ns, ``signoff run signoff/cluster.toml`` on the top built at cea5053 to 8ed4c04, runs record Top sign-off, section Second build).
 
 Credit loop and FIFO depth
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -103,7 +103,7 @@ Common wrappers (``rtl/common``):
      - ``clk``, ``d``, ``q``
      - Two-flop synchronizer without reset.
 
-Clock gates are inserted by synthesis (ICG cells with their test enable on ``test_mode``) on registers with a common load enable, such as the FIFO entries.
+Clock gates are inserted by synthesis in the port only. Every load enable shared by at least 8 registers, such as that of a FIFO entry, gets an ICG cell with its test enable on ``test_mode`` (``clock_gate_min_flops 8`` in ``flow/port/setup.tcl``). The top has no clock gates (``clock_gate_min_flops 0`` in ``flow/cluster/setup.tcl``), for the reason given under Clock trees.
 
 Port (``rtl/port``). Core-domain signals below are on ``core_clk`` with ``rst_n`` from the port's core reset synchronizer.
 
@@ -217,14 +217,33 @@ Floorplan
 Port
 ^^^^
 
-The four macros take 4,716 um2. A port has about 7,400 flops (FIFO 2,300, flit pipeline 1,750, wheel timers and vectors 2,800, windows, picker and ring about 550), and its cells came to 5,000 um2 at synthesis. With scan flops, the clock tree and repair they are expected at about 6,100 um2 after routing. At 54% utilization the core is then (4,716 + 6,100) / 0.54, about 20,000 um2, so the core is 209.5 x 96.1 um (20,139 um2) inside a die of 211.7 x 98.3 um. This outline was fixed from the first placement (runs record Port placement, section Core size).
+The four macros take 4,716 um2. A port has about 7,400 flops (FIFO 2,300, flit pipeline 1,750, wheel timers and vectors 2,800, windows, picker and ring about 550), and its cells came to 5,000 um2 at synthesis. With scan flops, the clock tree and repair we expected about 6,100 um2 after routing. At 54% utilization the core is then (4,716 + 6,100) / 0.54, about 20,000 um2, so the core is 209.5 x 96.1 um (20,139 um2) inside a die of 211.7 x 98.3 um. This outline was fixed from the first placement (runs record Port placement, section Core size).
+
+The 54% is not met yet. The final port of the second build holds 7,241 um2 of cells and reads 59.8% (``signoff run signoff/port.toml --record`` on the port built at f620db0, runs record Port sign-off, section Second build). We are working on the cause, which is hold repair made on estimates. The tree stage of that port inserted 7,762 hold buffers (runs record Port clock tree and routing), and some of them are not needed once the port is routed. For example, ``in_data[168]`` carries seven hold buffers and keeps +59.6 ps of hold slack at FF, where three would meet it (runs record Port views by stage).
 
 Macros keep R0 or MY so that their M4 pins stay on track, each facing the logic it serves. From west to east: ingress, ring and scan logic, payload A (MY, pins east), the datapath channel with the FIFO and the SRAM input registers, payload B (R0, pins west), the header and wheel macros stacked (MY, pins east), then the acked bitmap, picker and tx register at the east edge. Flits enter on the west edge, flits leave and acknowledgments enter on the east edge. The port routes on M1 to M6 with its power pins on M6.
 
 Cluster
 ^^^^^^^
 
-A tall rectangle, about 235 x 820 um. The spine, about 35 um wide, runs along the west edge with the west port at mid-height. The eight ports stand in one column east of it, port 0 at the north, so that VDDS over ports 4 to 7 is one contiguous region. Channels between ports and between the column and the spine are at most 12 um wide, and a strip of at most 12 um east of the column holds the tx buffers and clamps. Signals route on M1 to M7, with the port buses on M7 over the column. M8 and M9 carry power only, fed from bumps on a 50 um pitch for each rail.
+A tall rectangle of 264.1 x 827.3 um. The spine, 35.1 um wide, runs along the west edge with the west port at mid-height, and holds the west input, the issue logic, the spine root and the ring root. The eight ports stand in one column east of it, port 0 at the north, so that VDDS over ports 4 to 7 is one contiguous region. The channel between the spine and the column, the channels between ports and those above port 0 and below port 7 are 4.32 um wide, inside the limit of 12 um. A strip of 10.8 um east of the column holds the tx buffers and clamps.
+
+The outline follows from the port's die (211.68 x 98.28 um) and these widths (``flow/cluster/setup.tcl``, ``flow/cluster/floorplan.tcl``). The core is rounded up to whole sites (0.054 um) and rows (0.27 um), and the die adds a margin of 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - core
+     - die
+   * - width
+     - 35.1 (spine) + 4.32 (column channel) + 211.68 (port) + 10.8 (east strip) = 261.9 um, 4,850 sites
+     - 261.9 + 2 x 1.08 = 264.06 um
+   * - height
+     - 8 x 98.28 (ports) + 7 x 4.32 (between ports) + 2 x 4.32 (ends) = 825.12 um, 3,056 rows
+     - 825.12 + 2 x 1.08 = 827.28 um
+
+Signals route on M1 to M7, with the port buses on M7 over the column. M8 and M9 carry power only, fed from bumps on a 50 um pitch for each rail.
 
 Cluster power grid
 ^^^^^^^^^^^^^^^^^^
@@ -259,6 +278,11 @@ Bumps stand on a 25 um lattice and alternate between VSS and a supply, so each r
      - 1.0
      - one pair in each channel
      - full width
+   * - M8
+     - VDD over ports 0 to 3, VDDS over ports 4 to 7, VSS
+     - 0.99
+     - a pair every 4.32 um, 0.5 um apart, one in each gap between two pairs of the port's M6 supply pins
+     - over each port
    * - M9
      - VDD, VSS
      - 1.6
@@ -270,7 +294,31 @@ Bumps stand on a 25 um lattice and alternate between VSS and a supply, so each r
      - 8 um for each net
      - column
 
-Each port's M6 supply pins join every M9 strap of the same net above them through stacked vias, which pass through the port buses on M7 and block about 40% of the M7 tracks over the column at each pin row. Over each port, M8 straps of 0.99 um, one of each net, stand in every gap between two pairs of the port's M6 supply pins, so that none crosses a via stack of the other net. The gaps are found from the port's own pins, since the pin pattern has a different phase in each port (the ports stand 102.6 um apart, not a multiple of the 4.32 um pin pitch). Without them, current from an M9 strap with no bump above it spread sideways only through the ports' M6 pins, and the drop reached 2.6% on every rail. The channels' M8 straps join the column to the spine and the east strip. The via stacks above M5 have cut pitches of 0.078 um (M5 to M8), 0.34 by 0.114 um (M6 to M9) and 0.114 um (M8 to M9), which meet the deck's V6 and V8 spacing.
+The layers are joined by via stacks (``flow/cluster/pdn.tcl``). The cut pitches above M5 meet the deck's V6 and V8 spacing, which pdngen's own pitch does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stack
+     - where
+     - cut pitch (um)
+   * - M1 to M2
+     - along the rails
+     - pdngen's own
+   * - M2 to M5
+     - spine and east strip
+     - pdngen's own
+   * - M5 to M8
+     - spine and east strip
+     - 0.078
+   * - M6 to M9
+     - each port's M6 supply pins to the M9 straps of the same net above them
+     - 0.34 by 0.114
+   * - M8 to M9
+     - every M8 strap, over the ports too, to the M9 straps of its net
+     - 0.114
+
+The M6 to M9 stacks pass through the port buses on M7 and block about 40% of the M7 tracks over the column at each pin row. The M8 straps over the ports stand between those stacks, so that none crosses a stack of the other net, and they stay under 1 um wide, because straps of 1 um or more need 1 um to each other and to the stacks, more than the 3.65 um gap holds. They are laid out for each port from the port's own pins, since the pin pattern has a different phase in each port (the ports stand 102.6 um apart, not a multiple of the 4.32 um pin pitch). Without them, current from an M9 strap with no bump above it spread sideways only through the ports' M6 pins, and the drop reached 2.6% on every rail. The channels' M8 straps join the column to the spine and the east strip.
 
 We estimated the static drop on the placed top with OpenROAD's analyze_power_grid, the bump points as sources and the extraction rules' resistance for M8 and M9. With 30 mW for each port (the plan's estimate) and the top's cells at a switching activity of 0.2, the worst drop was 1.90% on VDD and VDDS and 1.94% on VSS, against the share of 2.0%. Most of it is the spread from the bump points along M9 into the ports' pins. This is an estimate; the sign-off run with the workload's power decides. With the workload's 40.5 mW a port, that run read 2.6% on every rail before the M8 straps over the ports, and 1.43% (VDD), 1.75% (VDDS) and 1.38% (VSS) with them (runs record Top sign-off, section Second build).
 
@@ -297,13 +345,58 @@ Each clock's flops are ordered along horizontal bands of alternating direction a
 Clock trees
 -----------
 
-Both trees are built from LVT buffers (BUFx4 to BUFx12) with their wires estimated on M5, whose resistance is less than half of what the platform assumes for clock wires. Leaf clusters hold at most 20 sinks within 30 um.
+Both trees are built from LVT buffers (BUFx4 to BUFx12) with their wires estimated on M5, whose resistance is less than half of what the platform assumes for clock wires. Leaf clusters hold at most 20 sinks within 30 um. From the tree on, the port budgets count from the mean clock arrival at the registers, and the SDC is read again once the tree is built.
+
+Port
+^^^^
 
 In the port, synthesis gives one clock gate to each shared enable, and some gates drive 272 flops. The tree builder then gives such a gate a subtree of its own and clocks it about 210 ps ahead of its flops, which the gate's enable loses. Before the tree is built, every gate is therefore cloned, one copy for each cluster of at most 20 of its flops within 15 um, with the enables and the clock shared. Wider clusters straddle the SRAMs and put their subtree buffers at a macro's edge, far from the flops. The builder treats the gates as macro sinks, which it would cluster four at a time over up to 168 um, so the gates are clustered ten at a time within 30 um. The four SRAM clock pins are taken off the clock while the tree is built and then joined to the nearest ungated leaf that clocks flops, so that the macros are clocked with their registers and not on a macro tree of their own.
 
-In the top, the builder's tree serves only the top's own registers in the spine, and a script builds the rest. The builder's macro tree reached the eight ports' core_clk pins between 692 and 837 ps at SS, so the pins get a trunk of their own: a balanced binary tree of buffers down the east edge of the spine, each buffer midway between the two that it drives, with each port's last buffer facing its clock pin across the column channel. The ports' registers run behind their pins by the mean of the clock-tree delays in the port's timing view (340 ps at SS), so delay buffers ahead of the trunk or of the register tree put the pins that much ahead of the top's registers. The dozen flops of the tx clamp enables stay beside their clamps in the east strip. Left on the register tree, they stretched it across the port column, and its branch points landed on the ports. Each enable gets a branch of its own from the spine, tapped from the tree buffer whose arrival comes closest to the registers' mean, with delay buffers for the rest. The ring_clk pins of the ports stay with the builder, since the ring's budgets are 4 ns. The top has no clock gates. With gates, the builder put them on the macro tree beside the ports, and the top's registers were clocked from 335 to 965 ps at SS.
+Cluster
+^^^^^^^
 
-From the tree on, the port budgets count from the mean clock arrival at the registers, and the SDC is read again once the tree is built.
+In the top, the builder's tree serves only the top's own registers in the spine, on both clocks, and a script builds the rest (``flow/cluster/clock.tcl``). The top has no clock gates. With gates, the builder put them on the macro tree beside the ports, and the top's registers were clocked from 335 to 965 ps at SS. The builder's macro tree also reached the eight ports' core_clk pins between 692 and 837 ps at SS, whatever its clustering. The ports' core_clk pins and the strip flops are therefore taken off the clock while the builder runs, and the script then adds the following.
+
+- Port trunk. A balanced binary trunk of BUFx12 runs down the east edge of the spine. Each node stands midway between the two that it drives, so both branches of a node have the same length, and each port has one leaf buffer facing its clock pin across the column channel. A branch longer than 105 um gets repeaters at equal spacing, the same number on both branches of a node, to keep the slew at a BUFx12 input near 60 ps at SS. The ports stand 102.6 um apart, so only the two branches of the root (205.2 um) are that long, and the trunk has three levels and 2 repeaters.
+- Wide trunk wires. The trunk's nets and the nets on which the strip branches cross the column use a non-default rule of double width and double spacing on M4 to M7, which halves their resistance.
+- Register tree behind the port pins. A port's registers are clocked later than its core_clk pin by the port's rising insertion, the mean of the minimum and maximum rise of core_clk's clock-tree path in the port's view. Delay buffers go in at the root of the register tree while the top's registers are early, or at the root of the trunk while they are late, until their mean lies within 12 ps of the pins' mean plus that insertion.
+- East strip branches. The dozen flops of the tx clamp enables stand beside their clamps in the east strip. Left on the register tree, they stretched it across the port column, and its branch points landed on the ports. The flops of each enable get a branch of their own, a buffer at the spine's east edge at their height that drives a wire across the column to a buffer beside them. The branch is tapped on the latest trunk or register-tree buffer within 100 um of its height whose arrival does not make the flops late, rather than on the root net, which it would stretch across half the die. Delay buffers ahead of the branch make up the rest to the registers' mean.
+- Far ring sinks. In the crowded spine the legalizer can leave a ring_clk leaf far from part of its cluster. Every ring_clk sink more than 40 um from its leaf driver gets a BUFx4 of its own, one for each group of such sinks within 30 um of each other.
+
+The ring_clk pins of the ports stay with the builder, since the ring's budgets are 4 ns.
+
+The arrivals that the script balances are the latest arrivals of the rising edge at SS. The scripts of the second build took the worst arrival of either edge, which is the falling one, half a period (426.7 ps) later. Its figures, such as the pins at 917 ps in runs record Top clock tree and routing, section Second build, therefore count from the falling edge. The table gives the tree stages of the second and third builds on the rising edge, on placement estimates at SS. The second build's figures are its logged worst-edge arrivals less half a period, so they leave out any difference between the rising and falling delays of its buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port pins, mean
+     - top's registers, mean
+     - registers less pins
+     - port's insertion balanced to
+   * - second build, before repair
+     - 382.7 ps
+     - 723.4 ps
+     - 340.7 ps
+     - 340 ps (both edges)
+   * - second build, after repair
+     - 469.0 ps
+     - 926.2 ps
+     - 457.2 ps
+     - 340 ps (both edges)
+   * - third build, before repair
+     - 364.4 ps
+     - 723.9 ps
+     - 359.5 ps
+     - 360.5 ps
+   * - third build, after repair
+     - 363.6 ps
+     - 751.6 ps
+     - 388.0 ps
+     - 360.5 ps
+
+The third build's tree stage (``make cts-cluster`` at 72306b8, 6 threads, on the clock-tree views of the port built at f620db0) put 15 delay buffers at the root of the register tree. Its four strip branches were tapped within 13.2 ps of the registers' mean, two of them with 5 and 16 delay buffers. After repair it read setup -68.5 ps (TNS -0.21 ns) and hold +8.7 ps, with 2,836 hold buffers. The strip flops then read 782.2 to 908.2 ps, 31 to 157 ps behind the registers, and the ECO stage taps them again on the extraction (see ECO stage).
 
 Budgets
 -------
@@ -339,6 +432,69 @@ IR drop
 ^^^^^^^
 
 The limit is 3% of each rail at 1.25 times peak load. Drop is linear in current, so at the peak load of the workload run the allowance is 3% / 1.25 = 2.4%. Because the drops of the two levels add, it is shared as 2.0% at ``cluster`` and 0.4% at ``port``.
+
+Closure
+-------
+
+Port views by stage
+^^^^^^^^^^^^^^^^^^^
+
+The top is laid out while the port is still being routed, so each stage of the top reads the port's views of the stage that the port has reached (``Makefile``, section PORT VIEWS).
+
+The LEF is written once, from the port's floor plan (``make lef-port``, ``flow/lib/block_lef.tcl``), whose outline, pins and supply straps never change later. Every obstruction is widened to the die outline, and every routing layer up to M6 must have one, so no cell or wire that the port adds later can reach outside the abstract. Every views folder holds this LEF.
+
+Liberty is written three times, at SS, TT and FF, one corner a session (``flow/lib/abstract.tcl``), because with several corners loaded the fast view would get the slow clock-to-output and hide hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - written from
+     - parasitics
+     - read by the top's
+   * - ``views_cts``
+     - ``4_cts.odb``
+     - placement estimates
+     - floor plan, placement, tree and routing
+   * - ``views_route``
+     - ``5_route.odb``
+     - the SPEF that detailed routing writes
+     - ECO stage
+   * - ``views``
+     - ``final.odb``
+     - its extraction
+     - finish, sign-off and hand-off
+
+The clock-tree views are good for placement and for the tree's structure, but not for hold. Between the clock-tree and routed views of the second build's port, arcs moved by up to 206.4 ps at SS (hold at ``in_data[168]``), and core_clk's insertion (minimum and maximum rise) went from 289 and 432 ps to 245 and 356 ps (runs record Port views by stage). ``make check-views`` compares the final views with the routed views that the top's ECO read, arc by arc, and fails when any arc has moved by more than 5 ps, since the top's ECO would then have to run again on the final views. It rejects a test view with one setup arc moved by 20 ps. It has not yet run on a port whose ECO stage ended.
+
+ECO stage
+^^^^^^^^^
+
+Both levels repair on their extracted routes after detailed routing and route again only what changed (``make eco-LEVEL``, ``flow/lib/eco.tcl``).
+
+- The stage reads the routed database with the SPEF that detailed routing writes, at SS and FF. Nets that the repair adds are estimated from placement.
+- The level's own changes come first (``flow/LEVEL/eco.tcl``, the top only), then slew, setup and hold repair, with pin swaps and buffer removal left out.
+- Every cell whose footprint did not change is locked while the legalizer places the new and resized cells, so that its wires stay. On the second build's port the repair then touched 91 cells and 179 nets instead of 581 and 992, and the flow's estimate over the extraction went from -26.6 to +6.7 ps setup and from -8.0 to +10.1 ps hold (``make eco-port`` with the stage of c83d87e, 8 threads).
+- Every net of a cell that is new, resized or moved loses its wires, and incremental global routing and the detailed router route those nets again. A cell that only changed its Vt keeps its pins, so its wires stay.
+- A pin left without an access point (DRT-1231) can stop the detailed router on a net that was not touched. Only that pin's net then loses its wires, and the route runs again. A second stop fails the stage with the pins named, because routing every wire again is a rebuild, not an ECO.
+
+At the top the stage first brings the clock back into balance on the routed views, which the tree stage could not read (``flow/cluster/eco.tcl``).
+
+- The port pins are balanced against the registers again with the insertion of ``views_route``. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early).
+- Each strip branch is tapped again on the extraction, against the registers' mean. A branch less than half a buffer's delay from the mean keeps its chain. An early branch gets more delay buffers, spread along the branch from its spine buffer toward the strip so that the legalizer never stacks them on one site. A late branch loses buffers from its chain, and one whose chain is empty and is still late is reported.
+
+The top's ECO stage in this form has not run yet. In the second build it moved the taps of the strip branches and put each chain's buffers on one site, and the legalizer spread them into long nets (runs record Top clock tree and routing, section Second build).
+
+Whole sign-off
+^^^^^^^^^^^^^^
+
+``make signoff`` builds both levels to GDS, signs them off and makes the hand-off (``Makefile``, section WHOLE SIGN-OFF).
+
+#. The two levels' chains run in one make with two jobs. The port's stages take 8 threads, the top's 4 and the port's sign-off run 3, so at most 15 threads run together. The top's floor plan, placement, tree and routing run beside the port's routing, and the port's sign-off beside the top's ECO and finish.
+#. The top's whole sign-off run starts after the port's has ended, because its ``levels`` and ``ir`` checks read the port's finished run.
+#. The project's own checks follow (views, flat timing, clamps, layout metrics, clock slew, scan shift, four-state runs, IR maps and totals), then the hand-off with its checks of the timing model, the UPF and the abstract. A failing step does not stop the others, and make signoff fails at the end if any step failed.
+
+Each stage adds its start, end, threads, peak memory and exit status to ``build/timeline.txt`` (``scripts/timed``), which make signoff clears when it starts. A stage runs again only when the hashes of its inputs change. The layout stages hash the flow SDC with the files that it sources, the reports add the mode SDCs, and the views add the abstract's SDC. make signoff has not yet run to its end from a clean checkout (runs record make signoff from a clean checkout).
 
 RTL freeze
 ----------
