@@ -124,7 +124,7 @@ The sign-off configuration runs the eleven entries below. Together they take abo
      - Counterexample 4 of the protocol models: on port 0, group 0's flit is lost and group 1's received, so both time out at one drain, and group 1's acknowledgment is swept in 2-cycle steps over the cycles around that drain. The acknowledged flit may leave once more within 6 cycles of its acknowledgment, with its own header and payload, and never after. The run prints how many steps produced that extra send.
      - model counterexample 4
 
-Counterexample 3 of the protocol models (``RTO_TICKS`` written right after a tick while a lost flit waits for its bucket) is the R1 case of ``timeouts``. Counterexamples 1 and 2 describe the lifetime that the link must respect. The bench sends no message that old, except in ``+test=wrap``, which runs one group through 66,000 flits with prompt acknowledgments and sends an acknowledgment held back since sequence number 100 once the base has moved 65,400 numbers past it, just inside the link lifetime of the interface note. It must be dropped and counted. That run takes about 10 s and is run by hand, so it stands in ``signoff/pending``.
+Counterexample 3 of the protocol models (``RTO_TICKS`` written right after a tick while a lost flit waits for its bucket) is the R1 case of ``timeouts``. Counterexamples 1 and 2 describe the lifetime that the link must respect. The bench sends no message that old, except in ``+test=wrap``, which runs one group through 66,000 flits with prompt acknowledgments and sends an acknowledgment held back since sequence number 100 once the base has moved 65,400 numbers past it, just inside the link lifetime of the interface note. It must be dropped and counted. That run takes about 10 s, more than the time that sign-off shares among its bench runs, so ``make bench-wrap`` runs it alone in ``make ci`` and rejects an unknown test name.
 
 Coverage
 --------
@@ -233,12 +233,12 @@ Four scripts of our own check what sign-off does not measure on the layout. Each
      - SLVT is above 28% of the cells, utilization lies outside the range given, or a bound of the limits file on skew, latency or utilization is missed. The limits files set none of these today, so skew and latency are reported only.
    * - ``scripts/check_clock_slew.sh``
      - The slew at every pin of each clock tree (buffers, gates, register, macro and port clock pins) at SS, FF and TT in every mode.
-     - A pin is over a clock-path max transition of the mode's SDC. Our SDCs set none, and the script says so and holds register clock pins to sign-off's 60 ps at TT.
+     - A pin is over a clock-path max transition of the mode's SDC, or a clock-net driver has no parasitics. Our SDCs set no clock-path limit, and the script says so and holds register clock pins to sign-off's 60 ps at TT.
    * - ``scripts/flat_timing.sh``
      - Setup and hold of ``rtx_cluster`` with the port's netlist in all eight instances, the top's SPEF and the port's SPEF read at each instance, in every mode at SS and FF, in OpenSTA.
      - Any slack is negative, nothing is constrained, or a cell or a port instance does not link to a netlist or library.
 
-The metrics and slew checks refuse a database without a clock tree, and the flat timing needs SPEF, unless a flag asks for estimated wires or ideal clocks on placed data. ``scripts/layout_cases.sh`` runs each check on its bad input in ``tests/cases`` and passes only when every check fails with the fault that the case holds: a buffer and a second load on switched nets, an all-SLVT copy, a skew bound of 1 ps, a 5 ps clock slew limit, a 100 ps core period and a port netlist without ``rtx_port``.
+A routed database is extracted with the kit's rules and the extraction is written out and read back into the timer, which never reads parasitics left in the database. The metrics and slew checks refuse a database without a clock tree, and the flat timing needs SPEF, unless a flag asks for estimated wires or ideal clocks on placed data. ``scripts/layout_cases.sh`` runs each check on its bad input in ``tests/cases`` and passes only when every check fails with the fault that the case holds: a buffer and a second load on switched nets, an all-SLVT copy, a skew bound of 1 ps, a 5 ps clock slew limit, a clock leaf without its wire, a 100 ps core period and a port netlist without ``rtx_port``.
 
 So far the checks have run on the placed databases only, before any clock tree, so their clock figures are of unbuffered nets and are left out here.
 
