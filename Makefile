@@ -123,11 +123,11 @@ $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/cts.stamp | $(FLOW)/$(1)/3_place.odb
 	$$(call run_stage,flow/$(1)/clock.tcl,clock)
 
 $(FLOW)/$(1)/route.stamp: level = $(1)
-$(FLOW)/$(1)/route.stamp: FORCE $(FLOW)/$(1)/cts.stamp
-	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp)
+$(FLOW)/$(1)/route.stamp: FORCE $(FLOW)/$(1)/cts.stamp $(ROUTE_STAMPS_$(1))
+	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp $(ROUTE_STAMPS_$(1)))
 
 $(FLOW)/$(1)/5_route.odb: level = $(1)
-$(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb
+$(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb $(ROUTE_VIEWS_$(1))
 	$$(call run_stage,flow/lib/route.tcl,route)
 	$$(call run_stage,flow/lib/detail_route.tcl,detail_route)
 
@@ -148,9 +148,11 @@ $(FLOW)/$(1)/final.odb: $(FLOW)/$(1)/finish.stamp | $(FLOW)/$(1)/5_eco.odb $(FIN
 	$$(call run_stage,flow/lib/finish.tcl,finish)
 	scripts/timed $(1)/gds 1 flow/lib/gds.sh $(1) $(FLOW)/$(1) $(GDS_BLOCKS_$(1)) > $(FLOW)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW)/$(1)/gds.log; exit 1; }
 	for corner in slow fast; do \
-	  CORNER=$$$$corner $$(call run_stage,flow/lib/final_report.tcl,final_report_$$$$corner); \
+	  for mode in $(MODES_$(1)); do \
+	    CORNER=$$$$corner MODE=$$$$mode $$(call run_stage,flow/lib/final_report.tcl,final_report_$$$${mode}_$$$$corner); \
+	  done; \
 	done
-	@cat $(FLOW)/$(1)/final_slow.timing.txt $(FLOW)/$(1)/final_fast.timing.txt
+	@cat $(FLOW)/$(1)/final_*_*.timing.txt
 
 .PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(FLOW)/$(1)/4_cts.odb
@@ -158,8 +160,14 @@ route-$(1): $(FLOW)/$(1)/5_route.odb
 eco-$(1): $(FLOW)/$(1)/5_eco.odb
 final-$(1): $(FLOW)/$(1)/final.odb
 endef
-# The top's ECO stage reads the views of the routed port, and its finish the
-# final views with the port's GDS.
+MODES_port := func scan_shift
+MODES_cluster := func func_vdds_off scan_shift
+
+# The top's routing and ECO stages read the views of the routed port, which
+# the routing's hold repair needs, and its finish the final views with the
+# port's GDS.
+ROUTE_STAMPS_cluster := $(FLOW)/port/views_route.stamp
+ROUTE_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
 ECO_STAMPS_cluster := $(FLOW)/port/views_route.stamp
 ECO_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
 FINAL_STAMPS_cluster := $(FLOW)/port/views.stamp
@@ -168,8 +176,8 @@ GDS_BLOCKS_cluster = $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/final.gds
 $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
 
 # Each stage of the top reads the port's views of its own step.
-$(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb $(FLOW)/cluster/5_route.odb: block_views = $(FLOW)/port/views_cts
-$(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
+$(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb: block_views = $(FLOW)/port/views_cts
+$(FLOW)/cluster/5_route.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
 $(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
 
 # PORT VIEWS

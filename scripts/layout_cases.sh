@@ -70,9 +70,16 @@ fi
 # FLAT TIMING
 expect flat_impossible_period "FAIL setup slack .* in func at slow" \
   scripts/flat_timing.sh "$top_netlist" "$port_netlist" --no-spef --modes func --corners slow \
-  --sdc func tests/cases/flat_impossible_period.sdc
+  --sdc func tests/cases/flat_impossible_period.sdc --out "$out/flat_impossible_period"
 expect flat_port_missing "u_port0 is not linked to the rtx_port netlist" \
-  scripts/flat_timing.sh "$top_netlist" tests/cases/flat_port_missing.v --no-spef --modes func --corners slow
+  scripts/flat_timing.sh "$top_netlist" tests/cases/flat_port_missing.v --no-spef --modes func --corners slow \
+  --out "$out/flat_port_missing"
+expect flat_reset_into_data "core_rst_n has a port exception but reaches u_port0/held_reg/D" \
+  scripts/flat_timing.sh "$top_netlist" tests/cases/flat_reset_into_data.v --no-spef --modes func --corners slow \
+  --out "$out/flat_reset_into_data"
+expect flat_test_mode_high "is '1' in func, where the port's func mode holds test_mode at 0" \
+  scripts/flat_timing.sh "$top_netlist" "$port_netlist" --no-spef --modes func --corners slow \
+  --sdc func tests/cases/flat_test_mode_high.sdc --out "$out/flat_test_mode_high"
 
 if [ $failed -ne 0 ]; then
   echo "LAYOUT CASES FAIL"
