@@ -1,6 +1,11 @@
 # LOADS
 set_load 10 [all_outputs]
 
+# SLEW
+# The port's timing views carry no slew limit, so the kit's 320 ps is set on
+# the design, to hold the nets that end at the ports' pins to it as well.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]

@@ -289,7 +289,8 @@ dict for {key terms} $groups {
   # and delay buffers ahead of the branch make up the rest. The port trunk's
   # nodes stand at the spine's east edge, beside the branch, so a branch taps
   # there rather than on the root net, which it would stretch across half the
-  # die (346 ps at the pin at SS with two branches on it).
+  # die (346 ps at the pin at SS with two branches on it). A port's own leaf
+# net is no tap, so that no branch loads a port's clock pin.
   set target [register_mean [get_clocks $root]]
   set sink [get_pins [[lindex $terms 0] getName /]]
   set tap [$block findNet $root]
@@ -298,7 +299,7 @@ dict for {key terms} $groups {
     set best ""
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
-      if {[string first $root [$net getName]] < 0 && !($root eq "core_clk" && [regexp {^clkbuf_(trunk|port)_} [$net getName]])} continue
+      if {[string first $root [$net getName]] < 0 && !($root eq "core_clk" && [regexp {^clkbuf_trunk_} [$net getName]])} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
       if {abs([lindex [[$driver getInst] getLocation] 1] - $y) > 100 * $dbu} continue
@@ -336,9 +337,11 @@ save_stage 4_1_cts
 
 # TIMING REPAIR
 # Pin swaps are left out, as at placement: on a clamp they would move a net
-# that may not change.
+# that may not change. Hold waits for routing, which reads the routed port's
+# views. Against the clock-tree views, which ask up to 206 ps more hold at the
+# ports' pins, this stage had inserted 2,836 hold buffers, 1,250 of them on
+# the acknowledgment paths into the ports.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_legal
