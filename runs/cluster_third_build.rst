@@ -1,0 +1,77 @@
+Top, third build
+================
+
+The third build of the top starts from the same synthesis as the second (its netlist is unchanged) and takes the port's frozen LEF and its clock-tree views (runs record Port views by stage). It was built stage by stage with ``make cts-cluster`` and ``make route-cluster`` at 6 threads, first at 72306b8 and then, after the findings below, again from the floor plan at 1320959.
+
+Clock tree
+----------
+
+The trunk now has repeaters on its two 205 um branches and runs on a rule of double width and spacing, and every arrival is that of the rising edge (plan, section Clock trees). The scripts of the second build read the worst edge, the falling one, so its records count 426.7 ps too much. On the same basis, with placement estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - port pins
+     - registers
+     - setup after repair
+     - hold after repair
+     - hold buffers
+   * - second build (its logged figures less half a period)
+     - 382.7 ps, 469.0 after repair
+     - 723.4 ps, 926.2 after repair
+     - -71.8 ps (TNS -0.16 ns)
+     - +9.6 ps
+     - 1,887
+   * - third, at 72306b8
+     - 364.4 ps, 363.6 after repair
+     - 723.9 ps, 751.6 after repair
+     - -68.5 ps (TNS -0.21 ns)
+     - +8.7 ps
+     - 2,836
+   * - third, at 1320959 (no hold repair at this stage)
+     - 376.1 ps, 376.2 after repair
+     - 737.0 ps, 745.8 after repair
+     - -104.9 ps (TNS -0.20 ns)
+     - not repaired
+     - 0
+
+The trunk keeps the pins where the tree put them through repair, where the second build's moved 86 ps. The pins sit at about 370 ps, against the aim of about 350 ps, at placement estimates on M5.
+
+The first attempt at 72306b8 stopped after its tree for three findings:
+
+- Two strip branches had been tapped on the root net ``core_clk`` and stretched it from the pin at mid-height to 54 and 362 um, so the pin's driver saw 67.6 fF. The branches now tap the trunk's nodes beside them, and never a port's leaf net.
+- The tree stage had repaired hold against the clock-tree views of the port and inserted 2,836 hold buffers, 1,250 of them on the acknowledgment paths into the ports, where those views ask up to 135 ps more hold than the routed ones. Hold now waits for routing, which reads the routed views.
+- Flat timing of the second build had shown 1,654 of the top's nets into the ports' pins over 320 ps of slew (worst 1,313.7 ps), since the port's views carry no limit. The top's SDC now holds them to the kit's 320 ps.
+
+Global routing
+--------------
+
+At 1320959, global routing had no overflow (9.0% of the resources in use, M3 the busiest at 17.4%). Setup on the global routes read -123.7 ps (TNS -14.4 ns) before repair. Repair added 61 buffers for slew on 51 nets, resized 504 cells (346 of them Vt swaps), added 7 buffers for setup and 1,896 hold buffers, and read::
+
+   worst slack max -103.27
+   worst slack min 3.26
+   tns max -2859.44
+
+The worst endpoints at SS (``report_checks`` on ``5_global_route.odb`` with the routed port's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack
+     - path
+   * - ``u_port0/scan_in[1]``, ``scan_in[0]``
+     - -97.5, -70.9 ps
+     - scan input pins at the west edge, mid-height, to port 0 at the north, on 40% of the period
+   * - ``u_port4/ack_valid`` to ``u_port0/ack_valid``
+     - -56.9 to -39.7 ps
+     - acknowledgment valid from the east pins
+   * - ``port7_tx_data[230]``
+     - -32.0 ps
+     - port 7's tx data out of the east strip
+   * - ``u_port0/in_data[37]``
+     - -16.7 ps
+     - spine flit data into port 0
+
+These are left to the ECO stage on the extraction. Detailed routing followed.
