@@ -136,3 +136,24 @@ Each row is one run of the flow that decided something. The records beside this 
      - routing check and LVS pass
      - 18,714 cells, 78.2%
      - Top clock tree and routing, second build; Top sign-off, second build
+   * - port
+     - 7 (ECO stage on the port of run 6; c83d87e and a75d187)
+     - ECO repair and its detailed route, which stopped on DRT-1231
+     - +6.7 ps (flow estimate over the extraction, SS)
+     - 0
+     - +10.1 ps (flow estimate)
+     - not run
+     - 3,362 router markers at its first pass
+     - 94 cells changed
+     - Port views by stage; make signoff from a clean checkout
+   * - cluster
+     - 7 (third build: frozen LEF, repeated trunk, 320 ps at the ports' pins, hold on the routed views; 72306b8, 1320959)
+     - global routing, then detailed routing
+     - -103.3 ps (global routes, SS)
+     - -2.86 ns
+     - +3.3 ps
+     - 0 (9.0% of resources)
+     - not measured
+     - 1,896 hold buffers at routing
+     - Top, third build
+
