@@ -1,0 +1,66 @@
+Flat timing of the second build
+===============================
+
+``scripts/flat_timing.sh`` times ``rtx_cluster`` with the port's netlist in all eight instances, the top's SPEF and the port's SPEF at each instance, one mode and corner a session in OpenSTA. All figures here read copies of the second build's final netlists and SPEFs (top at 8ed4c04, port at f620db0), at 2 threads, about 30 minutes and 5.7 GB for all modes and corners.
+
+The run of the second build read setup -210.4 ps at SS and hold -66.1 ps at FF in func, and the worst paths seemed to run from the top's ``core_rst_sync_reg`` into the ports' reset synchronizers. Reading them again showed otherwise:
+
+- The port's views do check ``core_rst_n``. ``write_timing_model`` turns the bound of the port's SDC (``set_max_delay 853.3334 -ignore_clock_latency`` and ``set_false_path -hold``) into a plain setup check against the clock pin that includes the port's clock delay to its synchronizer (-306.2 ps at SS), with no hold check. The top on views therefore gives a crossing into that pin the port's insertion as extra time (+409.4 ps against +84.3 ps flat).
+- The old flat run applied none of the port's own constraints to its instances. In it the reset paths passed anyway, +128.4 ps from ``core_rst_sync_reg`` and +84.3 ps from ``port_reset_register[0]``. The worst setup path ran from the spine's ``south_data[169]_reg`` into ``u_port7/u_ingress.p0_flit[169]_reg``.
+
+The exception on the reset pins holds because each is asserted asynchronously and released twice: ``rtl/common/reset_sync.sv`` clears both flops with no clock and lets the release through the second flop a cycle after the first, and in the top each port's reset is ``core_rst_sync`` or ``ring_rst_sync`` ANDed with ``~port_reset``, so the release can come from either clock and the port's own synchronizer takes it again. In the netlist, ``u_portN/core_rst_n`` reaches only the clear pins of ``core_rst_sync_n_reg`` and ``u_core_reset.stage_reg``, through one input buffer.
+
+From 7749fae the flat run reads the port's mode SDC for every instance and applies its exceptions through the instance's pins, once it has checked that each excepted reset pin reaches only those clear pins. It drops the port's budgets and drivers, which the real paths replace, and stops on any other kind of line. The top's budgets now count from registers of the top, as in the top's sign-off; the old run had picked a register inside a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - top on views (sign-off)
+   * - func, SS
+     - -210.4 ps
+     - -210.4 ps
+     - +8.9 ps
+     - +17.2 ps
+     - -105.2 / +30.9 ps
+   * - func, FF
+     - +15.3 ps
+     - +80.7 ps
+     - -66.1 ps
+     - -8.3 ps
+     - +132.7 / +2.7 ps
+   * - func_vdds_off, SS
+     - -210.4 ps
+     - -210.4 ps
+     - +8.9 ps
+     - +17.2 ps
+     - -46.5 / +30.9 ps
+   * - scan_shift, SS
+     - +84.3 ps
+     - +84.3 ps
+     - +8.9 ps
+     - +29.9 ps
+     - +180.5 / +30.9 ps
+   * - scan_shift, FF
+     - +407.5 ps
+     - +407.5 ps
+     - -64.6 ps
+     - +1.4 ps
+     - +469.8 / +2.7 ps
+
+Paths inside the top now match the top's sign-off to 0.1 ps, and the ring output hold at ``ring_out_data[7]`` went from -66.1 to +49.9 ps, the top's own figure.
+
+Where flat and views still differ
+---------------------------------
+
+The setup miss at SS comes from slew at the ports' input pins. The port's views carry no slew limit and were written without an input driver, so the top left very slow edges into the ports: 1,654 of the ports' input pins over 320 ps, worst 1,313.7 ps at ``u_port0/in_header[11]`` and 919 ps at ``u_port7/in_data[169]``. The first buffer inside the port then takes 153 ps, where the views assume about 30, and the top reads -46.5 ps where flat reads -210.4 ps. The top's SDC now sets the kit's 320 ps on the design (1320959), and the top's repair then holds those nets to it. The third build's top has not reached flat timing yet.
+
+The other differences are small: FF hold at the port inputs is about 11 ps worse flat, because the top's real buffer on the port's clock pin arrives about 9 ps later than in the views (``u_port4/ack_selective[13]``, -8.3 against +2.7 ps), and inside the ports flat reads -22.8 ps against -26.6 ps on the port's own sign-off.
+
+Remaining misses of the second build in the new run: at SS, 1,308 setup endpoints (422 inside the top and equal to its sign-off, 414 from the top into the ports through slow edges, 472 inside the ports at clock gate enables); at FF, 132 hold endpoints (44 from the top into the ports' acknowledgment registers, 88 inside the ports at scan inputs).
+
+Bad cases (``scripts/layout_cases.sh``): a reset pin that reaches a data pin, ``test_mode`` held high in func, a whole period of setup uncertainty, and a port netlist without ``rtx_port``. The final report of the flow read the three mode SDCs into one session, so a later mode kept an earlier one's case analysis; it now runs one mode a session.
