@@ -75,3 +75,14 @@ The worst endpoints at SS (``report_checks`` on ``5_global_route.odb`` with the 
      - spine flit data into port 0
 
 These are left to the ECO stage on the extraction. Detailed routing followed.
+
+Clock slew at the tree stage
+----------------------------
+
+``scripts/check_clock_slew.sh cluster build/flow/cluster/4_cts.odb signoff/cluster.limits.toml --placed --views build/flow/port/views_cts --modes func --corners typical`` at 1320959, on placement estimates with the platform's clock wire resistance (51 ohm/um), reads the four strip crossings at 430 to 446 ps at their far buffer (``clkbuf_strip_3/A``), over the 320 ps that the top's SDC now sets on the design, and 12 register clock pins over 60 ps at TT: the six flops of the credit clamp enables of ports 5 and 7 at 114 ps, which stand in the column channel beside their clamps, and six ring flops at 60.1 to 60.2 ps. The far ring sinks that read 167.5 ps on the second build no longer appear. The crossings run 222 um across a port on the double-width rule, which the estimate does not see; the extracted figures decide.
+
+Detailed routing
+----------------
+
+The first detailed route at 1320959 was killed by the kernel for memory 48 minutes into its second pass (runs record make signoff from a clean checkout), and was started again on the saved global routes.
+
