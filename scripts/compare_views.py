@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Usage: scripts/compare_views.py USED FINAL [--tolerance PS]
-
-Compares two timing views of one block arc by arc: every table of every
-timing group of every pin, value by value. Prints the largest change of each
-pin group and fails when one exceeds the tolerance or when the two views do
-not hold the same arcs."""
 import argparse
 import re
 import sys
 
+# PIN GROUPS
 GROUPS = [
     ("west flits", r"^in_(valid|header|data)"),
     ("west credit", r"^in_credit$"),
@@ -125,8 +120,9 @@ def arcs(path):
     return found
 
 
+# Every table of every timing group of every pin is compared value by value.
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(usage="compare_views.py USED FINAL [--tolerance PS]")
     parser.add_argument("used")
     parser.add_argument("final")
     parser.add_argument("--tolerance", type=float, default=5.0)
