@@ -138,12 +138,12 @@ Each row is one run of the flow that decided something. The records beside this 
      - Top clock tree and routing, second build; Top sign-off, second build
    * - port
      - 7 (ECO stage on the port of run 6; c83d87e and a75d187)
-     - ECO repair and its detailed route, which stopped on DRT-1231
+     - ECO repair; its detailed route failed on DRT-1231 both times
      - +6.7 ps (flow estimate over the extraction, SS)
      - 0
      - +10.1 ps (flow estimate)
      - not run
-     - 3,362 router markers at its first pass
+     - 3,589 and 5,854 router markers after the first pass
      - 94 cells changed
      - Port views by stage; make signoff from a clean checkout
    * - cluster

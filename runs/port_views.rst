@@ -70,3 +70,24 @@ The check of the final views
 ----------------------------
 
 ``make check-views`` compares the final views with the routed views that the top's ECO read, arc by arc, and fails beyond 5 ps. It rejects ``tests/cases/views_setup_moved.lib``, whose one setup arc lies 20 ps from ``tests/cases/views_used.lib``. It has not yet run on a port whose ECO ended.
+
+The port's ECO on these views
+-----------------------------
+
+The ECO stage ran twice on the routed port of the second build, at c83d87e and at a75d187 (``make eco-port``, 8 threads). The second run repaired on the extraction and gave each SRAM a clock buffer of its own::
+
+   [INFO RSZ-0038] Inserted 24 buffers in 26 nets.
+   [INFO RSZ-0051] Resized 12 instances: 4 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0032] Inserted 45 hold buffers.
+   [INFO FLW-0030] eco: 94 cells new, resized or moved, 187 nets to route again
+
+Setup went from -26.6 ps (-56.0 ps once the SRAMs' clocks came earlier) to +6.7 ps and hold from -8.0 to +10.1 ps on the flow's estimate over the extraction. Its detailed route then stopped like the first run's::
+
+   [ERROR DRT-1231] Pin u_ingress.entry_flit\[3\]\[13\]_reg/SI does not have access point
+   [ERROR DRT-1231] Pin u_ack.a2_acked\[15\]_reg/SI does not have access point
+   [WARNING FLW-0031] eco: detailed route stopped (DRT-1231) on 2 pins without access, so 2 more nets are routed again
+   [ERROR DRT-1231] Pin u_ingress.entry_flit\[7\]\[9\]_reg/SI does not have access point
+   [ERROR FLW-0033] eco: detailed route stopped again (DRT-1231): ...
+
+The stage failed after 160 minutes, as it now must, rather than route every wire again. Every pin named is the SI pin of an ``SDFHx1`` that the ECO did not touch, and ``pin_access`` alone on the routed port finds access for all of them. The router loses them while it rips up and reroutes, and its first pass covers the whole block: 3,589 markers after it in the first route and 5,854 in the second, 27 minutes for 187 changed nets, as long as the port's full route. Routing only the changed nets, with every other net's wires held, is the next attempt; without it the ECO is as long as a rebuild.
+
