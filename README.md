@@ -21,7 +21,7 @@ What the third build changes, each with its record in `runs/`:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency`, `.ci/run` in a clean clone at 06c650c with an empty HOME (12 of 12, 1,276 s beside two routing runs) |
+| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency`, `.ci/run` in a clean clone at 2098e17 with an empty HOME (12 of 12, 1,174 s beside a routing run) |
 | slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run |
 | line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster`, same run |
 | port setup slack, extracted, func | no negative slack | SS -26.6 ps (67 endpoints, TNS -0.52 ns), FF +163.1 ps | `signoff run signoff/port.toml --record` on the port built at f620db0: 25 checks passed, open slack, clocks and electrical |
