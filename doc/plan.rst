@@ -358,7 +358,7 @@ Cluster
 In the top, the builder's tree serves only the top's own registers in the spine, on both clocks, and a script builds the rest (``flow/cluster/clock.tcl``). The top has no clock gates. With gates, the builder put them on the macro tree beside the ports, and the top's registers were clocked from 335 to 965 ps at SS. The builder's macro tree also reached the eight ports' core_clk pins between 692 and 837 ps at SS, whatever its clustering. The ports' core_clk pins and the strip flops are therefore taken off the clock while the builder runs, and the script then adds the following.
 
 - Port trunk. A balanced binary trunk of BUFx12 runs down the east edge of the spine. Each node stands midway between the two that it drives, so both branches of a node have the same length, and each port has one leaf buffer facing its clock pin across the column channel. A branch longer than 105 um gets repeaters at equal spacing, the same number on both branches of a node, to keep the slew at a BUFx12 input near 60 ps at SS. The ports stand 102.6 um apart, so only the two branches of the root (205.2 um) are that long, and the trunk has three levels and 2 repeaters.
-- Wide trunk wires. The trunk's nets and the nets on which the strip branches cross the column use a non-default rule of double width and double spacing on M4 to M7, which halves their resistance.
+- Wide trunk wires. The trunk's nets and the nets on which the strip branches cross the column use a non-default rule of wide wires on M4 to M7. The kit's width table allows only a few widths above the minimum, so the rule takes the next of them (0.12 um on M4 and M5, 0.16 um on M6 and M7, five times the minimum, with the wide-metal spacing of 0.072 um). A first rule of double width, which the table does not allow, left 27 width markers on M4 and M5 that the router could not clear (runs record Top, third build).
 - Register tree behind the port pins. A port's registers are clocked later than its core_clk pin by the port's rising insertion, the mean of the minimum and maximum rise of core_clk's clock-tree path in the port's view. Delay buffers go in at the root of the register tree while the top's registers are early, or at the root of the trunk while they are late, until their mean lies within 12 ps of the pins' mean plus that insertion.
 - East strip branches. The dozen flops of the tx clamp enables stand beside their clamps in the east strip. Left on the register tree, they stretched it across the port column, and its branch points landed on the ports. The flops of each enable get a branch of their own, a buffer at the spine's east edge at their height that drives a wire across the column to a buffer beside them. The branch is tapped on the latest trunk or register-tree buffer within 100 um of its height whose arrival does not make the flops late, rather than on the root net, which it would stretch across half the die. Delay buffers ahead of the branch make up the rest to the registers' mean.
 - Far ring sinks. In the crowded spine the legalizer can leave a ring_clk leaf far from part of its cluster. Every ring_clk sink more than 40 um from its leaf driver gets a BUFx4 of its own, one for each group of such sinks within 30 um of each other.

@@ -6,7 +6,7 @@ The third build of the top starts from the same synthesis as the second (its net
 Clock tree
 ----------
 
-The trunk now has repeaters on its two 205 um branches and runs on a rule of double width and spacing, and every arrival is that of the rising edge (plan, section Clock trees). The scripts of the second build read the worst edge, the falling one, so its records count 426.7 ps too much. On the same basis, with placement estimates at SS:
+The trunk now has repeaters on its two 205 um branches and runs on a non-default rule (double width and spacing in this build), and every arrival is that of the rising edge (plan, section Clock trees). The scripts of the second build read the worst edge, the falling one, so its records count 426.7 ps too much. On the same basis, with placement estimates at SS:
 
 .. list-table::
    :header-rows: 1
@@ -84,5 +84,11 @@ Clock slew at the tree stage
 Detailed routing
 ----------------
 
-The first detailed route at 1320959 was killed by the kernel for memory 48 minutes into its second pass (runs record make signoff from a clean checkout), and was started again on the saved global routes.
+The first detailed route at 1320959 was killed by the kernel for memory 48 minutes into its second pass (runs record make signoff from a clean checkout), and was started again on the saved global routes (``flow/lib/detail_route.tcl``, 7 threads). Its passes left 2,777, 378, 82 and 30 markers, then stayed at 27 through the stubborn-tile passes::
+
+   [INFO DRT-0199]   Number of violations = 27.
+   Viol/Layer          M4     M5
+   Rect Only            9     18
+
+All 27 lie on the trunk's wide wires. The kit's width table (``LEF58_WIDTHTABLE``) allows 0.024, 0.12, 0.216 um and so on for M4 and M5 and 0.032, 0.16 um and so on for M6 and M7, so a rule of double width (0.048 and 0.064 um) is illegal there and the router cannot clear it. From the commit after 77736ec the rule takes the table's next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7, with the wide-metal spacing of 0.072 um. That rule has not been routed yet, so the third build's top must be routed again from its tree stage.
 

@@ -148,12 +148,12 @@ Each row is one run of the flow that decided something. The records beside this 
      - Port views by stage; make signoff from a clean checkout
    * - cluster
      - 7 (third build: frozen LEF, repeated trunk, 320 ps at the ports' pins, hold on the routed views; 72306b8, 1320959)
-     - global routing, then detailed routing
+     - detailed routing, 27 markers left by a trunk rule that the width table forbids
      - -103.3 ps (global routes, SS)
      - -2.86 ns
      - +3.3 ps
      - 0 (9.0% of resources)
-     - not measured
+     - 27 router markers (width table, M4 and M5)
      - 1,896 hold buffers at routing
      - Top, third build
 

@@ -137,7 +137,7 @@ set spine_edge [expr {[[[$block findInst u_port0] getBBox] xMin] - round(($port_
 # same length, and each port's last buffer faces its clock pin across the
 # column channel. Branches longer than one segment get repeaters at equal
 # spacing, the same number on both sides of a node. A segment of 105 um of M5
-# to M7 at double width keeps the slew at a BUFx12's input near 60 ps at SS.
+# to M7 on wide wires keeps the slew at a BUFx12's input near 60 ps at SS.
 set trunk_segment [expr {round(105.0 * $dbu)}]
 proc place_buffer {name x y} {
   set block [ord::get_db_block]
@@ -191,8 +191,12 @@ while {[llength $level] > 1} {
 set trunk_root [lindex $level 0 1]
 [$trunk_root findITerm A] connect [$block findNet $root]
 
-# Trunk nets at double width and spacing on M4 to M7 halve their resistance.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Trunk nets on wide wires. The kit's width table allows only a few widths
+# above the minimum, and a rule of double width left 27 width markers on M4
+# and M5 that the router could not clear, so the trunk takes the next allowed
+# width (0.12 um on M4 and M5, 0.16 um on M6 and M7, a fifth of the
+# resistance) with the wide-metal spacing of 0.072 um.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[regexp {^clkbuf_(trunk|port)_} [$net getName]]} {
@@ -200,7 +204,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-utl::info FLW 29 "clock: port trunk of depth $depth with $repeaters repeaters, $trunk_nets nets at double width"
+utl::info FLW 29 "clock: port trunk of depth $depth with $repeaters repeaters, $trunk_nets nets on wide wires"
 detailed_placement
 estimate_parasitics -placement
 
