@@ -90,5 +90,5 @@ The first detailed route at 1320959 was killed by the kernel for memory 48 minut
    Viol/Layer          M4     M5
    Rect Only            9     18
 
-All 27 lie on the trunk's wide wires. The kit's width table (``LEF58_WIDTHTABLE``) allows 0.024, 0.12, 0.216 um and so on for M4 and M5 and 0.032, 0.16 um and so on for M6 and M7, so a rule of double width (0.048 and 0.064 um) is illegal there and the router cannot clear it. From the commit after 77736ec the rule takes the table's next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7, with the wide-metal spacing of 0.072 um. That rule has not been routed yet, so the third build's top must be routed again from its tree stage.
+All 27 lie on the trunk's wide wires. The kit's width table (``LEF58_WIDTHTABLE``) allows 0.024, 0.12, 0.216 um and so on for M4 and M5 and 0.032, 0.16 um and so on for M6 and M7, so a rule of double width (0.048 and 0.064 um) is illegal there and the router cannot clear it. From 5f8e089 the rule takes the table's next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7, with the wide-metal spacing of 0.072 um. That rule has not been routed yet, so the third build's top must be routed again from its tree stage.
 
