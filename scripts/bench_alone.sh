@@ -1,7 +1,5 @@
 #!/bin/bash
 # Usage: scripts/bench_alone.sh [--no-build] TEST [PLUSARG ...]
-# Builds the top testbench on the RTL with Verilator and runs one test, which
-# passes only on its own BENCH PASS line.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,5 +32,6 @@ if [ $status -ne 0 ]; then
   echo "BENCH FAIL: $test exited with $status"
   exit 1
 fi
+# A run passes only on its own BENCH PASS line.
 grep -q "^BENCH PASS" "$out/$test.log" || { echo "BENCH FAIL: $test printed no BENCH PASS"; exit 1; }
 echo "BENCH PASS: $test"
