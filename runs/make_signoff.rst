@@ -104,5 +104,5 @@ The critical path is the port's chain and then the top's sign-off: about 25 + 17
 
 Peak memory of the overlapping steps stays under 44 GB in this plan: the port's routing or ECO (20 GB) beside the top's routing or ECO and a sign-off run.
 
-Memory met its limit once in this round. A pin-access probe on the routed port (an openroad session of 31.7 GB, started by hand beside the runs) ran with the port's ECO (19 GB) and the top's detailed route (18 GB), and the kernel killed the top's route 48 minutes into its second pass (exit 137), then the probe. The top's detailed route was started again on its saved global routes. A step that is not in the plan must not run beside the two routing lanes.
+Memory met its limit once in this round. A pin-access probe on the routed port (an openroad session of 31.7 GB, started by hand beside the runs) ran with the port's ECO (19 GB) and the top's detailed route (18 GB), and the kernel killed the top's route 48 minutes into its second pass (exit 137), then the probe. The top's detailed route was started again on its saved global routes. A step that is not in the plan must not run beside the two routing lanes. A second stop came from an edit: ``scripts/timed`` was changed while it wrapped the top's tree stage, bash read the changed file at its old offset and stopped, and make deleted the stage's database. Scripts that a running stage executes are not edited.
 
