@@ -92,3 +92,29 @@ The first detailed route at 1320959 was killed by the kernel for memory 48 minut
 
 All 27 lie on the trunk's wide wires. The kit's width table (``LEF58_WIDTHTABLE``) allows 0.024, 0.12, 0.216 um and so on for M4 and M5 and 0.032, 0.16 um and so on for M6 and M7, so a rule of double width (0.048 and 0.064 um) is illegal there and the router cannot clear it. From 5f8e089 the rule takes the table's next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7, with the wide-metal spacing of 0.072 um. That rule has not been routed yet, so the third build's top must be routed again from its tree stage.
 
+Routing again with the table's widths
+-------------------------------------
+
+At 5f8e089 the top was built again from its tree stage (``make route-cluster``, 12 threads), on the same placement. The tree stage gave the same figures as before (pins 376.2 ps and registers 745.8 ps after repair, on estimates that use one clock wire width). Global routing again had no overflow (M3 17.6%), and repair on the global routes read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk rule
+     - setup before repair
+     - setup after repair
+     - hold after repair
+     - hold buffers
+   * - double width (1320959)
+     - -123.7 ps (TNS -14.4 ns)
+     - -103.3 ps (TNS -2.86 ns)
+     - +3.3 ps
+     - 1,896
+   * - table widths (5f8e089)
+     - -171.2 ps (TNS -9.68 ns)
+     - -131.8 ps (TNS -1.30 ns)
+     - +2.9 ps
+     - 2,508
+
+The worst slack is 28 ps worse and the hold buffers 612 more with the wider wires, while the total negative slack halved. The paths behind this have not been read yet. Its detailed route was running when this record was written.
+

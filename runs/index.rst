@@ -156,4 +156,14 @@ Each row is one run of the flow that decided something. The records beside this 
      - 27 router markers (width table, M4 and M5)
      - 1,896 hold buffers at routing
      - Top, third build
+   * - cluster
+     - 8 (third build, trunk on the width table's widths; 5f8e089)
+     - global routing, then detailed routing
+     - -131.8 ps (global routes, SS)
+     - -1.30 ns
+     - +2.9 ps
+     - 0
+     - not measured
+     - 2,508 hold buffers at routing
+     - Top, third build
 
