@@ -116,5 +116,33 @@ At 5f8e089 the top was built again from its tree stage (``make route-cluster``, 
      - +2.9 ps
      - 2,508
 
-The worst slack is 28 ps worse and the hold buffers 612 more with the wider wires, while the total negative slack halved. The paths behind this have not been read yet. Its detailed route was running when this record was written.
+The worst slack is 28 ps worse and the hold buffers 612 more with the wider wires, while the total negative slack halved. The paths behind this have not been read yet.
+
+Its detailed route (61 minutes with global routing, 12 threads) left 2,181, 252 and then 3 markers, all 'Rect Only' on M4 after the second pass, and ended clean in its 42nd pass. The width table's widths route clean where double width did not.
+
+The routed top before its ECO, with the extraction that detailed routing writes and the routed port's views, in func (``report_checks`` in a session a corner, a script run by hand on ``5_route.odb`` and ``5_route.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - port pins (rising)
+     - top's registers (rising)
+     - slew violators
+   * - SS
+     - -60.9 ps (TNS -15.1 ns)
+     - -85.4 ps (TNS -91.6 ps)
+     - 313.4 to 369.1 ps
+     - mean 692.5 ps (675.1 to 882.3)
+     - 65
+   * - FF
+     - +104.1 ps
+     - -76.1 ps (TNS -135.6 ps)
+     - 193.0 to 237.3 ps
+     - mean 419.6 ps (404.5 to 569.5)
+     - 3
+
+The port pins now arrive at 313 to 369 ps at SS on the extraction, against 490 to 519 ps on the second build's (its figures less half a period), and the registers at a mean of 692.5 ps against 874. The worst setup paths are port 7's tx outputs (-60.9 ps, ``port7_tx_data[147]``), and the worst hold is the scan input of the tx clamp enable of port 6 (``g_clamp_enable[2].u_tx_enable/open_q_reg/SI``, -85.4 ps): both come from the strip branches, whose flops the tree stage left 31 to 162 ps late, and which the ECO stage taps again. The ECO stage has not run on this top.
 

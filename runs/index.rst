@@ -158,12 +158,12 @@ Each row is one run of the flow that decided something. The records beside this 
      - Top, third build
    * - cluster
      - 8 (third build, trunk on the width table's widths; 5f8e089)
-     - global routing, then detailed routing
-     - -131.8 ps (global routes, SS)
-     - -1.30 ns
-     - +2.9 ps
+     - detailed routing, extracted before the ECO
+     - -60.9 ps (extracted, SS; -131.8 ps on the global routes)
+     - -15.1 ns
+     - -85.4 ps (SS), -76.1 ps (FF)
      - 0
-     - not measured
+     - 0 router markers
      - 2,508 hold buffers at routing
      - Top, third build
 

@@ -13,7 +13,7 @@ The design is **not signed off**, and `make signoff` has not yet been run to its
 What the third build changes, each with its record in `runs/`:
 
 - The port's LEF is frozen at its floor plan, and its Liberty is written from the clock tree, the routed extraction and the final port. The top places, clocks and routes on the early views and finishes on the final ones (runs record Port views by stage).
-- The top's trunk has repeaters and a rule of wide wires, arrivals are those of the rising edge, strip branches no longer hang on the root net, far ring_clk sinks get buffers of their own, the top's nets into the ports are held to 320 ps of slew, and hold is repaired on the routed port's views. At global routing: setup -103.3 ps (TNS -2.86 ns), hold +3.3 ps, no overflow. Its detailed route kept 27 markers on the trunk's double-width wires, which the kit's width table forbids; with the table's widths the top read -131.8 ps (TNS -1.30 ns) and +2.9 ps at global routing, and its detailed route was still running at this landing (runs record Top, third build).
+- The top's trunk has repeaters and a rule of wide wires, arrivals are those of the rising edge, strip branches no longer hang on the root net, far ring_clk sinks get buffers of their own, the top's nets into the ports are held to 320 ps of slew, and hold is repaired on the routed port's views. At global routing: setup -103.3 ps (TNS -2.86 ns), hold +3.3 ps, no overflow. Its detailed route kept 27 markers on the trunk's double-width wires, which the kit's width table forbids; with the table's widths it routed clean, and on its extraction before the ECO the port pins arrive at 313 to 369 ps at SS (490 to 519 ps on the second build), setup reads -60.9 ps and hold -85.4 ps, both from the strip branches that the ECO stage taps again, which has not run on it (runs record Top, third build).
 - The ECO stage keeps unchanged cells locked through legalization (94 cells and 187 nets touched on the port, against 581 and 992) and fails rather than reroute every wire. On the port its repair reached setup +6.7 ps and hold +10.1 ps on the flow's estimate, but its detailed route failed twice on SI pins without an access point (DRT-1231), after 160 minutes, and it passes over the whole block as a full route does, which the plan of `make signoff` names as its longest pole (runs records Port views by stage and make signoff from a clean checkout).
 - The project's layout checks now read their extraction back into the timer. The port's clock-pin slew then reads 107.2 ps at TT, as sign-off does, caused by both payload SRAMs on one flop leaf; the port's ECO stage gives each SRAM a clock buffer of its own. The port's cell area by class shows where it grew past the plan (hold buffers and the clock tree) and 240 to 475 um2 of waste, not enough for 54% alone (runs record Port area by class and clock-pin slew).
 - Flat timing applies each level's own constraints to its instances. The reset paths pass; the -210.4 ps at SS came from slews up to 1,313.7 ps at the ports' input pins, which the port's views do not limit (runs record Flat timing of the second build).
