@@ -135,13 +135,23 @@ $(FLOW)/$(1)/eco.stamp: level = $(1)
 $(FLOW)/$(1)/eco.stamp: FORCE $(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1))
 	$$(call stamp,flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
 
-$(FLOW)/$(1)/5_eco.odb: level = $(1)
-$(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_VIEWS_$(1))
+$(FLOW)/$(1)/5_eco_open.odb: level = $(1)
+$(FLOW)/$(1)/5_eco_open.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_VIEWS_$(1))
 	$$(call run_stage,flow/lib/eco.tcl,eco)
 
+# The ECO's route is a stage of its own, so that a change to it starts from
+# the repaired layout.
+$(FLOW)/$(1)/eco_route.stamp: level = $(1)
+$(FLOW)/$(1)/eco_route.stamp: FORCE $(FLOW)/$(1)/eco.stamp
+	$$(call stamp,flow/lib/eco_route.tcl flow/lib/eco_route.py flow/lib/eco_wires.py $(KIT_SCRIPTS) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp)
+
+$(FLOW)/$(1)/5_eco.odb: level = $(1)
+$(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco_route.stamp | $(FLOW)/$(1)/5_eco_open.odb
+	$$(call run_stage,flow/lib/eco_route.tcl,eco_route)
+
 $(FLOW)/$(1)/finish.stamp: level = $(1)
-$(FLOW)/$(1)/finish.stamp: FORCE $(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1))
-	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call mode_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp $(FINAL_STAMPS_$(1)))
+$(FLOW)/$(1)/finish.stamp: FORCE $(FLOW)/$(1)/eco_route.stamp $(FINAL_STAMPS_$(1))
+	$$(call stamp,flow/lib/finish.tcl flow/lib/gds.sh flow/lib/final_report.tcl $(KIT_SCRIPTS) $$(call mode_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco_route.stamp $(FINAL_STAMPS_$(1)))
 
 $(FLOW)/$(1)/final.odb: level = $(1)
 $(FLOW)/$(1)/final.odb: $(FLOW)/$(1)/finish.stamp | $(FLOW)/$(1)/5_eco.odb $(FINAL_VIEWS_$(1))
@@ -177,7 +187,7 @@ $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
 
 # Each stage of the top reads the port's views of its own step.
 $(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb: block_views = $(FLOW)/port/views_cts
-$(FLOW)/cluster/5_route.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
+$(FLOW)/cluster/5_route.odb $(FLOW)/cluster/5_eco_open.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
 $(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
 
 # PORT VIEWS

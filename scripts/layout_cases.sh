@@ -41,6 +41,16 @@ edited() {
   }
 }
 
+# ECO WIRES
+# The ECO route stage's wire reader must refuse a wire whose encoded length
+# differs from the routed one, and a line that it cannot read.
+expect eco_wires_length "FLW-0045.*encoded to 1000 dbu in 1 shapes, routed 5 dbu" \
+  env DATABASE="$port_database" WIRES=tests/cases/eco_wires_length.txt \
+  openroad -python -no_splash -exit flow/lib/eco_wires.py
+expect eco_wires_unread "FLW-0046.*unread line.*pointx" \
+  env DATABASE="$port_database" WIRES=tests/cases/eco_wires_unread.txt \
+  openroad -python -no_splash -exit flow/lib/eco_wires.py
+
 # CLAMPS
 edited "$cluster_database" tests/cases/clamp_buffered.tcl "$out/clamp_buffered.odb"
 expect clamp_buffered "u_port5/tx_data\[7\] is buffered by case_buffer ahead of clamp" \

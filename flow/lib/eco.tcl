@@ -124,38 +124,14 @@ dict for {name net} $touched {
 }
 utl::info FLW 30 "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/5_eco.congestion.rpt
+write_guides $out/5_eco.guides
 global_connect
 
-# DETAILED ROUTE
-# A pin left without an access point (DRT-1231) can stop the router on a net
-# that was not touched. That pin's net loses its wires too and the route runs
-# again. A second stop fails the stage with the pins named, because routing
-# every wire again is a rebuild, not an ECO.
-proc eco_detailed_route {out} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/5_eco_drc.rpt -save_guide_updates -verbose 1} message]
-  set text [utl::teeStringEnd]
-  return [list $failed $message $text]
-}
-lassign [eco_detailed_route $out] failed message text
-if {$failed} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  set nets 0
-  foreach {all name} $pins {
-    set term [$block findITerm $name]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    set wire [[$term getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr nets
-  }
-  utl::warn FLW 31 "eco: detailed route stopped ($message) on [expr {[llength $pins] / 2}] pins without access, so $nets more nets are routed again"
-  lassign [eco_detailed_route $out] failed message text
-}
-if {$failed} {
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-  utl::error FLW 33 "eco: detailed route stopped again ($message): [join $pins {; }]"
-}
-check_antennas
-
-# Written ahead of any extraction, which drops the router's patches.
-save_stage 5_eco
+# SCRATCH ROUTE INPUTS
+# The touched nets are routed by the next stage (flow/lib/eco_route.tcl) in a
+# scratch session from DEF, on the guides of this incremental global routing.
+set stream [open $out/5_eco_nets.txt w]
+puts $stream [join [dict keys $touched] \n]
+close $stream
+write_def $out/5_eco_open.def
+save_stage 5_eco_open
