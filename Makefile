@@ -173,13 +173,15 @@ endef
 MODES_port := func scan_shift
 MODES_cluster := func func_vdds_off scan_shift
 
-# The top's routing and ECO stages read the views of the routed port, which
-# the routing's hold repair needs, and its finish the final views with the
-# port's GDS.
+# The top's routing reads the views of the routed port, which its hold repair
+# needs. Its ECO and finish read the final views with the port's GDS: the
+# port's ECO buffers boundary nets (in_valid and ack_valid moved by up to
+# 99.7 ps against the routed views), so an ECO of the top on the routed views
+# would have to run again.
 ROUTE_STAMPS_cluster := $(FLOW)/port/views_route.stamp
 ROUTE_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
-ECO_STAMPS_cluster := $(FLOW)/port/views_route.stamp
-ECO_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
+ECO_STAMPS_cluster := $(FLOW)/port/views.stamp
+ECO_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 FINAL_STAMPS_cluster := $(FLOW)/port/views.stamp
 FINAL_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 GDS_BLOCKS_cluster = $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/final.gds
@@ -187,8 +189,8 @@ $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
 
 # Each stage of the top reads the port's views of its own step.
 $(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb: block_views = $(FLOW)/port/views_cts
-$(FLOW)/cluster/5_route.odb $(FLOW)/cluster/5_eco_open.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
-$(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
+$(FLOW)/cluster/5_route.odb: block_views = $(FLOW)/port/views_route
+$(FLOW)/cluster/5_eco_open.odb $(FLOW)/cluster/5_eco.odb $(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
 
 # PORT VIEWS
 # The LEF is frozen at the floor plan. Liberty is written three times: from the
@@ -341,9 +343,9 @@ signoff-port-built: $(FLOW)/port/final.odb $(FLOW)/port/views/rtx_port_slow.lib
 signoff-port signoff-cluster: signoff-%:
 	scripts/timed $*/signoff $(SIGNOFF_CORES) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
-# The top's ECO ran on the views of the routed port. Each final view must
-# match them within 5 ps on every arc, or the top's ECO runs again on the
-# final views. A view with one setup arc moved by 20 ps must fail.
+# The top is routed, and its hold repaired, on the views of the routed port.
+# The port's ECO keeps its boundary if each final view matches them within
+# 5 ps on every arc. A view with one setup arc moved by 20 ps must fail.
 check-views:
 	for corner in $(ABSTRACT_CORNERS); do \
 	  scripts/compare_views.py $(FLOW)/port/views_route/rtx_port_$$corner.lib $(FLOW)/port/views/rtx_port_$$corner.lib || exit 1; \

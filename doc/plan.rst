@@ -475,8 +475,8 @@ Both levels repair on their extracted routes after detailed routing and route ag
 - The stage reads the routed database with the SPEF that detailed routing writes, at SS and FF. Nets that the repair adds are estimated from placement.
 - The level's own changes come first (``flow/LEVEL/eco.tcl``, the top only), then slew, setup and hold repair, with pin swaps and buffer removal left out.
 - Every cell whose footprint did not change is locked while the legalizer places the new and resized cells, so that its wires stay. On the second build's port the repair then touched 91 cells and 179 nets instead of 581 and 992, and the flow's estimate over the extraction went from -26.6 to +6.7 ps setup and from -8.0 to +10.1 ps hold (``make eco-port`` with the stage of c83d87e, 8 threads).
-- Every net of a cell that is new, resized or moved loses its wires, and incremental global routing guides those nets with every other net's routes as usage. A cell that only changed its Vt keeps its pins, so its wires stay.
-- The touched nets are routed in a stage of their own (``flow/lib/eco_route.tcl``, ``make eco-LEVEL`` runs both). A scratch session from the stage's DEF (``flow/lib/eco_route.py``) turns every other routed net into special wires of the same shapes, so that the router treats them as fixed metal, and routes only the touched nets on their guides. A marker that the router leaves against fixed metal releases the held nets that it names, which are routed again in the next round on the gcells around their own wires; after three rounds a marker fails the stage. The routed wires are encoded back into the repaired database, and the stage fails on any net whose encoded length differs. Run on the whole database instead, the router had passed over every net (27 minutes for 187 touched nets on the port) and lost access points on untouched SI pins (DRT-1231, runs record ECO route against held wires).
+- Every net of a cell that is new, resized or moved loses its wires, and incremental global routing guides those nets with every other net's routes as usage. That global routing also takes the wires off every net that the repair made dirty, such as the nets of a cell swapped in Vt, so every net with pins and no wire is routed too.
+- The touched nets are routed in a stage of their own (``flow/lib/eco_route.tcl``, ``make eco-LEVEL`` runs both). A scratch session from the stage's DEF (``flow/lib/eco_route.py``) turns every other routed net into special wires of the same shapes, so that the router treats them as fixed metal, and routes only the touched nets on their guides. A marker that the router leaves against fixed metal releases the held nets that it names, which are routed again in the next round on the gcells around their own wires; after three rounds a marker fails the stage. The routed wires are encoded back into the repaired database; the stage fails on any net whose encoded length or shape count differs, and on any net left with pins and no wire. Run on the whole database instead, the router had passed over every net (27 minutes for 187 touched nets on the port) and lost access points on untouched SI pins (DRT-1231, runs record ECO route against held wires).
 
 At the top the stage first brings the clock back into balance on the routed views, which the tree stage could not read (``flow/cluster/eco.tcl``).
 

@@ -26,3 +26,57 @@ Runs that shaped it
    * - the same with those guides
      - port: 445 markers, then 38, 20, 11, 11 and 9 for five passes; top: 445, 52, 39, 18, 14, 11, 11 and 6. Held nets named by the markers were released (6 on the port, among them the clock net ``clknet_1_1__leaf__37014__copy36``) and then stopped the router with DRT-0218: the guides that the full route's router saved no longer reach every pin. That error did not reach Python (``evalTclString`` returns without raising), so the next round read the old marker report
      - released nets guided by the gcells of their own wires; every Tcl command of the scratch session runs under ``catch`` and an error fails the stage
+   * - the same, released nets guided by the gcells of their own wires
+     - the same rounds to 9 (port) and 6 (top) markers; the released nets stopped the second round again with DRT-0218. A second ``detailed_route`` in one session keeps the router's first view of the nets, in which the released nets were fixed
+     - each round a session of its own, started again by the stage (exit status 3 asks for the next round); the repair and legalization became a stage of their own (``5_eco_open.odb``), so that a change to the route starts from the repaired layout
+   * - wire copy tried on 215 nets of the final port (one net in 250, decoded and encoded back into the same database)
+     - OpenROAD's Tcl reads ``dbWire::getLength`` as a pointer, so a length test in Tcl never matches, and its ``addPoint`` with an extension and a property is refused; in Python all 215 nets matched in length and shape count
+     - the wires are encoded in a Python session (``flow/lib/eco_wires.py``); its two bad cases (a wrong length, an unread line) are rejected in ``scripts/layout_cases.sh``
+
+Result on the third build
+-------------------------
+
+``make -j2 eco-port eco-cluster THREADS_port=8 THREADS_cluster=6`` at 1f8ef7b, on the port routed at f620db0 and the top routed at 5f8e089 (read on the port's routed views). Times from ``build/timeline.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - port
+     - top
+   * - repair and legalization (``eco``)
+     - 190 s, 2.5 GB; 24 slew buffers, 16 setup buffers, 12 cells resized (8 by Vt), 45 hold buffers, 4 SRAM clock buffers
+     - 199 s, 2.5 GB; trunk: 2 delay buffers ahead of ``clkbuf_trunk_2_0``; strip branches 2 and 3 lose 7 and 9 of their 15 and 17 delay buffers, branches 0 and 1 are 40.3 and 25.1 ps late with none left; 176 slew buffers, 4 Vt swaps, 66 hold buffers
+   * - flow estimate over the extraction, before and after
+     - setup -26.6 to +6.7 ps, hold -8.0 to +10.1 ps
+     - setup -55.2 ps before the clock changes, -55.3 ps after repair at one endpoint (``scan_out[3]``, RSZ-0062); hold -85.4 to +10.3 ps
+   * - cells and nets touched
+     - 94 cells, 187 nets
+     - 245 cells, 487 nets
+   * - held as fixed metal
+     - 53,428 nets, 961,891 shapes
+     - 20,393 nets, 312,046 shapes
+   * - router markers by pass, round 1
+     - 445, 38, 20, 11, 11, 9, 9, 9, 9
+     - 445, 52, 39, 18, 14, 11, 11, 6, 6, 6, 6
+   * - released for round 2
+     - 6 nets (``_19847_ _24566_ clknet_1_1__leaf__37014__copy36 net12956 net7898 net8998``)
+     - 6 nets (``_00703_ _06920_ net10409 net8985 net9007 port6_ack_selective[28]``)
+   * - router markers by pass, round 2
+     - 426, 29, 11, 2, 2, 0
+     - 471, 39, 27, 11, 8, 5, 5, 0
+   * - wires read back, antenna check
+     - 193 nets, 0 block vias added; 0 net and 0 pin violations
+     - 493 nets, 0 block vias added; 0 and 0
+   * - route stage (``eco_route``)
+     - 2,379 s at 8 threads, 16.5 GB peak
+     - 2,326 s at 6 threads, 13.2 GB peak
+
+Most of each round is the router's first pass, which visits the whole die (about six minutes on the port at 8 threads) however few nets it routes. The stage took 43 minutes on the port against 160 minutes of the failed stage of a75d187.
+
+Eleven open nets
+----------------
+
+The port finished from this ECO (``make final-port abstract-port THREADS_port=12`` at 1f8ef7b) read setup -5.2 ps at SS (8 endpoints, TNS -16.6 ps, clock gate enables such as ``_68534__copy35/ENA``) and hold +9.2 ps at FF in the flow's final report, and clock-pin slew 42.5 ps at TT in ``make clock-slew-port`` (107.2 ps before the SRAM clock buffers). Its sign-off run (``signoff run signoff/port.toml -j 6``, stopped after 17 minutes) failed ``lvs`` on 11 open nets (``net4762``: ``_64600_/A2 on M1 at 69.147 34.947 um does not reach _66076_/A1``, ``net4057``, ``_11218_`` and 8 more) and ``parasitics`` on the same 11. None of them was touched or routed by the stage: they were the nets of cells that the repair swapped in Vt (``place4761``, ``place3586``, ``place4759`` from LVT to SLVT) or whose loads it moved, and ``global_route -end_incremental`` takes the wires off every net that the repair made dirty, so that the router routes it again. The top's ECO left 7 such nets (``net10604``, ``scan_out[3]``, three in ``u_clamp4``).
+
+From this record on, every net with pins to join and no wire after incremental global routing is routed with the touched ones (FLW-0039: 11 more on the port, 198 in all; 7 more on the top, 494), and ``flow/lib/eco_wires.py`` fails the stage on a net with pins and no wire (FLW-0051). A case that takes one net's wire away is rejected (``scripts/layout_cases.sh``, ``eco_open_net``). A Vt swap therefore costs a reroute of its nets here, unlike the plan's assumption that it keeps its wires.

@@ -43,12 +43,17 @@ edited() {
 
 # ECO WIRES
 # The ECO route stage's wire reader must refuse a wire whose encoded length
-# differs from the routed one, and a line that it cannot read.
+# differs from the routed one and a line that it cannot read, and the stage
+# must refuse a database in which a net with pins has no wire.
 expect eco_wires_length "FLW-0045.*encoded to 1000 dbu in 1 shapes, routed 5 dbu" \
   env DATABASE="$port_database" WIRES=tests/cases/eco_wires_length.txt \
   openroad -python -no_splash -exit flow/lib/eco_wires.py
 expect eco_wires_unread "FLW-0046.*unread line.*pointx" \
   env DATABASE="$port_database" WIRES=tests/cases/eco_wires_unread.txt \
+  openroad -python -no_splash -exit flow/lib/eco_wires.py
+edited "$port_database" tests/cases/eco_open_net.tcl "$out/eco_open_net.odb"
+expect eco_open_net "FLW-0051.*nets have pins and no wire, such as .*ack_cumulative\[0\]" \
+  env DATABASE="$out/eco_open_net.odb" WIRES=tests/cases/eco_wires_none.txt RESULT="$out/eco_open_net_result.odb" \
   openroad -python -no_splash -exit flow/lib/eco_wires.py
 
 # CLAMPS

@@ -127,6 +127,19 @@ global_route -end_incremental -congestion_report_file $out/5_eco.congestion.rpt
 write_guides $out/5_eco.guides
 global_connect
 
+# Incremental global routing takes the wires off every net that the repair
+# made dirty, Vt swaps and moved loads among them, so that the router routes
+# it again: on the port of f620db0 the first scratch route left 11 such nets
+# open (lvs). Every net that has pins to join and no wire is routed.
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  dict set touched [$net getName] $net
+  incr dirty
+}
+utl::info FLW 39 "eco: $dirty more nets lost their wires in incremental global routing, [dict size $touched] nets to route"
+
 # SCRATCH ROUTE INPUTS
 # The touched nets are routed by the next stage (flow/lib/eco_route.tcl) in a
 # scratch session from DEF, on the guides of this incremental global routing.

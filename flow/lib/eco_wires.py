@@ -91,6 +91,14 @@ with open(os.environ["WIRES"]) as stream:
             fail(46, f"unread line in {os.environ['WIRES']}: {line.strip()}")
 print(f"[INFO FLW-0047] eco: wires of {nets} nets read back, {made} block vias added", flush=True)
 
+# Every net with pins to join must have a wire now.
+if "RESULT" in os.environ:
+    open_nets = [net.getName() for net in block.getNets()
+                 if not net.isSpecial() and net.getWire() is None
+                 and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    if open_nets:
+        fail(51, f"{len(open_nets)} nets have pins and no wire, such as {' '.join(open_nets[:5])}")
+
 if "RESULT" in os.environ:
     tcl("global_connect")
     tcl("check_antennas")
