@@ -80,3 +80,43 @@ Eleven open nets
 The port finished from this ECO (``make final-port abstract-port THREADS_port=12`` at 1f8ef7b) read setup -5.2 ps at SS (8 endpoints, TNS -16.6 ps, clock gate enables such as ``_68534__copy35/ENA``) and hold +9.2 ps at FF in the flow's final report, and clock-pin slew 42.5 ps at TT in ``make clock-slew-port`` (107.2 ps before the SRAM clock buffers). Its sign-off run (``signoff run signoff/port.toml -j 6``, stopped after 17 minutes) failed ``lvs`` on 11 open nets (``net4762``: ``_64600_/A2 on M1 at 69.147 34.947 um does not reach _66076_/A1``, ``net4057``, ``_11218_`` and 8 more) and ``parasitics`` on the same 11. None of them was touched or routed by the stage: they were the nets of cells that the repair swapped in Vt (``place4761``, ``place3586``, ``place4759`` from LVT to SLVT) or whose loads it moved, and ``global_route -end_incremental`` takes the wires off every net that the repair made dirty, so that the router routes it again. The top's ECO left 7 such nets (``net10604``, ``scan_out[3]``, three in ``u_clamp4``).
 
 From this record on, every net with pins to join and no wire after incremental global routing is routed with the touched ones (FLW-0039: 11 more on the port, 198 in all; 7 more on the top, 494), and ``flow/lib/eco_wires.py`` fails the stage on a net with pins and no wire (FLW-0051). A case that takes one net's wire away is rejected (``scripts/layout_cases.sh``, ``eco_open_net``). A Vt swap therefore costs a reroute of its nets here, unlike the plan's assumption that it keeps its wires.
+
+Second run on the port
+----------------------
+
+``make -j2 eco-port eco-cluster THREADS_port=8 THREADS_cluster=6`` at the stage of d761dc6 (the top's half was stopped, since its ECO now reads the final views). The repair is the same as above (198 s). Incremental global routing took the wires off 11 more nets (FLW-0039), so 198 nets were routed. Round 1: 522, 57, 27, 13, 13, 9, 9, 9 and 9 markers; 6 nets released (``_19837_ _24566_ clknet_1_1__leaf__37014__copy36 net12956 net7898 net8998``); round 2: 503, 51, 18, 4, 4 and 0. 204 wires read back, no net left without a wire, 0 antenna violations. The route stage took 2,020 s at 8 threads (19 minutes of it beside a CI run) and 15.6 GB.
+
+Sign-off of the port
+--------------------
+
+``make final-port abstract-port THREADS_port=12`` and then ``make signoff-port SIGNOFF_CORES=6`` (``signoff run signoff/port.toml -j 6``) at d761dc6, on the port of the second run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second build, without ECO (f620db0)
+     - after the held-wire ECO (d761dc6)
+   * - slack
+     - setup -26.6 ps at SS (67 endpoints), hold -8.0 ps at FF (11)
+     - setup -5.6 ps at SS (8 endpoints, TNS -20.7 ps, clock gate enables), hold +9.1 ps at FF
+   * - electrical
+     - 63 pins over 320 ps at SS, 56 at FF
+     - 1 pin at SS (333.2 ps at ``_53851_/B``)
+   * - clocks
+     - clock-pin slew 107.2 ps at TT at 22 pins
+     - every item passes (42.5 ps at TT in ``make clock-slew-port``)
+   * - lvs, parasitics
+     - pass
+     - pass (the first final of this record failed both on 11 open nets)
+   * - routing
+     - pass
+     - 86 markers (75 corner spacing on M2 to M4, 9 end-of-line keep-out, 2 end-of-line spacing) and 7 nets on M7
+   * - drc
+     - pass
+     - 20 markers (M2.S.6 7, M3.S.6 11, M4.S.2 2) on 44 of 220 windows
+   * - IR
+     - VDD 0.25%, VSS 0.29%
+     - VDD 0.24%, VSS 0.29%
+
+Every routing marker pairs a net that the scratch session routed with one that it held. The scratch router checks spacing against the special wires that stand for held nets, but not corner spacing or end-of-line rules, so it reported none of them; and the scratch session did not set the routing layers, so 7 nets went up to M7. Both are faults of this stage and open (port:routing, port:drc). A check of the copied wires with the router's checker over the whole port (``drt::check_drc`` on 5_eco.odb, 4 threads) ran out of memory at 28 GB and was killed; it has to run on boxes around the rerouted nets.

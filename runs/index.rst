@@ -146,6 +146,16 @@ Each row is one run of the flow that decided something. The records beside this 
      - 3,589 and 5,854 router markers after the first pass
      - 94 cells changed
      - Port views by stage; make signoff from a clean checkout
+   * - port
+     - 8 (ECO against held wires on the port of run 6; 1f8ef7b and d761dc6)
+     - final and sign-off; routing and DRC fail on 86 markers against held wires
+     - -5.6 ps (sign-off, SS)
+     - -20.7 ps
+     - +9.1 ps (FF)
+     - 0
+     - 86 router markers, 20 DRC markers, 7 nets on M7
+     - 52,986 cells, 59.9%
+     - ECO route against held wires
    * - cluster
      - 7 (third build: frozen LEF, repeated trunk, 320 ps at the ports' pins, hold on the routed views; 72306b8, 1320959)
      - detailed routing, 27 markers left by a trunk rule that the width table forbids
