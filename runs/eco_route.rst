@@ -120,3 +120,10 @@ Sign-off of the port
      - VDD 0.24%, VSS 0.29%
 
 Every routing marker pairs a net that the scratch session routed with one that it held. The scratch router checks spacing against the special wires that stand for held nets, but not corner spacing or end-of-line rules, so it reported none of them; and the scratch session did not set the routing layers, so 7 nets went up to M7. Both are faults of this stage and open (port:routing, port:drc). A check of the copied wires with the router's checker over the whole port (``drt::check_drc`` on 5_eco.odb, 4 threads) ran out of memory at 28 GB and was killed; it has to run on boxes around the rerouted nets.
+
+The top's ECO on the final views
+--------------------------------
+
+``make final-cluster THREADS_cluster=8`` at d761dc6, on the port's final views. The repair stage (202 s) put 3 delay buffers of 24.4 ps ahead of ``clkbuf_trunk_2_0`` (the port pins 63.4 ps from the registers' mean less the views' insertion of 294.0 ps), took 8 and 10 delay buffers off strip branches 2 and 3 (201.1 and 248.7 ps late), left branches 0 and 1 late by 40.2 and 25.0 ps with none left, and touched 368 cells; 734 nets were to be routed (7 of them left without wires by incremental global routing). Round 1: 455, 33, 26, 12, 10, 10, 8, 8, 8, 8 markers; 8 nets released (among them ``clkbuf_strip_2_delay_0_net``); round 2: 479, 26, 20, 6, 3, 3, 0; 742 wires read back, 0 antenna violations. The stage then stopped at line 29 of ``flow/lib/eco_route.tcl``, which had been edited while it ran: openroad reads a script as it goes, not whole at the start, so the running session read the new file's text at its old offset. make deleted its database. The run took 2,118 s at 8 threads and 14.2 GB; it has to run again.
+
+The top finished from the ECO on the routed views (the first run above) read setup +16.5 ps at SS and hold -7.8 ps at FF (TNS -80.4 ps) in the flow's final report, the hold miss on SI inputs of the tx clamp-enable flops, where strip branch 2 reaches its flops 64 ps after branch 1 (406.6 against 470.7 ps at FF); that top also carried 7 open nets of the kind described above, and it was not signed off.
