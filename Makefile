@@ -143,7 +143,7 @@ $(FLOW)/$(1)/5_eco_open.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $
 # the repaired layout.
 $(FLOW)/$(1)/eco_route.stamp: level = $(1)
 $(FLOW)/$(1)/eco_route.stamp: FORCE $(FLOW)/$(1)/eco.stamp
-	$$(call stamp,flow/lib/eco_route.tcl flow/lib/eco_route.py flow/lib/eco_wires.py $(KIT_SCRIPTS) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp)
+	$$(call stamp,flow/lib/eco_route.tcl flow/lib/eco_route.py flow/lib/eco_wires.py flow/lib/eco_check.tcl $(KIT_SCRIPTS) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/eco.stamp)
 
 $(FLOW)/$(1)/5_eco.odb: level = $(1)
 $(FLOW)/$(1)/5_eco.odb: $(FLOW)/$(1)/eco_route.stamp | $(FLOW)/$(1)/5_eco_open.odb

@@ -53,7 +53,7 @@ for name in touched:
 # nets and refuses the guides of nets released from it (DRT-0218). Nets that
 # an earlier round released are routed beside the touched nets.
 round = int(os.environ.get("ECO_ROUND", "1"))
-last_round = 3
+last_round = int(os.environ.get("ECO_LAST_ROUND", "3"))
 released_file = f"{out}/5_eco_released.txt"
 released = []
 if round > 1:
@@ -165,6 +165,9 @@ with open(f"{out}/5_eco_round{round}.guides", "w") as target:
     for name in routed:
         target.writelines(guides.get(name, []))
 tcl(f"read_guides $out/5_eco_round{round}.guides")
+# The routing stage's layers: without them the router took 7 nets of the port
+# up to M7.
+tcl("set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer")
 # Against fixed metal the router's later passes seldom clear what its first
 # ten left, so the rounds before the last stop there and release nets.
 limit = "" if round == last_round else "-droute_end_iter 10"

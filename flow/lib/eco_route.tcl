@@ -9,20 +9,42 @@ source flow/lib/session.tcl
 # back into this database. Only the touched nets and the few that a marker
 # released move.
 # A round that leaves markers names held nets to release and exits with 3;
-# the next round routes them beside the touched nets.
+# the next round routes them beside the touched nets. The copied wires are
+# then checked with the router's checker (flow/lib/eco_check.tcl), which sees
+# the rules that the scratch router does not check against held wires; its
+# markers release held nets in the same way.
+set rounds 4
 file delete -force $out/5_eco_released.txt
-for {set round 1} {1} {incr round} {
+set ::env(ECO_LAST_ROUND) $rounds
+proc child_exit {} {
+  if {[lindex $::errorCode 0] eq "CHILDSTATUS"} { return [lindex $::errorCode 2] }
+  return -1
+}
+set clean 0
+for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(ECO_ROUND) $round
-  if {![catch {exec openroad -python -no_splash -exit flow/lib/eco_route.py >@ stdout 2>@ stderr} message]} break
-  if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 3 && $round < 3} continue
-  utl::error FLW 43 "eco: the scratch route failed in round $round ($message)"
+  if {[catch {exec openroad -python -no_splash -exit flow/lib/eco_route.py >@ stdout 2>@ stderr} message]} {
+    if {[child_exit] == 3 && $round < $rounds} continue
+    utl::error FLW 43 "eco: the scratch route failed in round $round ($message)"
+  }
+  # The wires go into the repaired database in a Python session, where a
+  # wire's length reads as a number (flow/lib/eco_wires.py).
+  set ::env(DATABASE) $out/5_eco_open.odb
+  set ::env(WIRES) $out/5_eco_wires.txt
+  set ::env(RESULT) $out/5_eco_check.odb
+  if {[catch {exec openroad -python -no_splash -exit flow/lib/eco_wires.py >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 50 "eco: the wires were not read back ($message)"
+  }
+  set ::env(DATABASE) $out/5_eco_check.odb
+  set ::env(REPORT) $out/5_eco_check.rpt
+  set ::env(RELEASED) $out/5_eco_released.txt
+  if {![catch {exec openroad -no_init -no_splash -exit flow/lib/eco_check.tcl >@ stdout 2>@ stderr} message]} {
+    set clean 1
+    break
+  }
+  if {[child_exit] == 3 && $round < $rounds} continue
+  utl::error FLW 52 "eco: the router's checker left markers after round $round, listed in $out/5_eco_check.rpt ($message)"
 }
-
-# The wires go into the repaired database in a Python session, where a wire's
-# length reads as a number (flow/lib/eco_wires.py).
-set ::env(DATABASE) $out/5_eco_open.odb
-set ::env(WIRES) $out/5_eco_wires.txt
-set ::env(RESULT) $out/5_eco.odb
-if {[catch {exec openroad -python -no_splash -exit flow/lib/eco_wires.py >@ stdout 2>@ stderr} message]} {
-  utl::error FLW 50 "eco: the wires were not read back ($message)"
-}
+if {!$clean} { utl::error FLW 55 "eco: no clean round in $rounds" }
+file rename -force $out/5_eco_check.odb $out/5_eco.odb
+utl::info FLW 3 "saved $out/5_eco.odb"

@@ -1,0 +1,116 @@
+# Usage: DATABASE=... WIRES=... REPORT=... RELEASED=... THREADS=... openroad -exit flow/lib/eco_check.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# ROUTED NETS AND TILES
+# The scratch router checks spacing against the special wires of held nets,
+# but not corner spacing or end-of-line rules. The router's checker runs here
+# on the copied wires, every net regular, over the 40 um tiles that a routed
+# wire's segments reach. Each tile is checked 1 um wider on every side, and a
+# marker counts in the tile that holds its centre, so that none is lost or
+# counted twice at a tile's edge. The whole port at once took 28 GB.
+set die [$block getDieArea]
+set size [expr {40 * [$block getDbUnitsPerMicron]}]
+set margin [$block getDbUnitsPerMicron]
+proc tile_of {value low} {
+  global size
+  return [expr {($value - $low) / $size}]
+}
+set routed {}
+set tiles {}
+set stream [open $::env(WIRES)]
+while {[gets $stream line] >= 0} {
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    net { dict set routed [lindex $fields 1] 1 }
+    path { set last {} }
+    point {
+      set point [lrange $fields 1 2]
+      if {$last eq {}} { set last $point }
+      foreach column [lsort -integer -unique [list [tile_of [lindex $last 0] [$die xMin]] [tile_of [lindex $point 0] [$die xMin]]]] {
+        foreach row [lsort -integer -unique [list [tile_of [lindex $last 1] [$die yMin]] [tile_of [lindex $point 1] [$die yMin]]]] {
+          dict set tiles $column,$row 1
+        }
+      }
+      set last $point
+    }
+  }
+}
+close $stream
+# A segment that crosses more than one tile between its ends fills the gap.
+dict for {tile -} $tiles {
+  lassign [split $tile ,] column row
+  foreach other [dict keys $tiles] {
+    lassign [split $other ,] other_column other_row
+    if {$other_column == $column && abs($other_row - $row) > 1} {
+      for {set between [expr {min($row, $other_row) + 1}]} {$between < max($row, $other_row)} {incr between} { dict set tiles $column,$between 1 }
+    }
+    if {$other_row == $row && abs($other_column - $column) > 1} {
+      for {set between [expr {min($column, $other_column) + 1}]} {$between < max($column, $other_column)} {incr between} { dict set tiles $between,$row 1 }
+    }
+  }
+}
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { utl::error FLW 53 "eco check: routed net $name has no wire" }
+}
+
+# MARKERS
+set kept {}
+set index 0
+dict for {tile -} $tiles {
+  lassign [split $tile ,] column row
+  set x1 [expr {[$die xMin] + $column * $size}]
+  set y1 [expr {[$die yMin] + $row * $size}]
+  set x2 [expr {min($x1 + $size, [$die xMax])}]
+  set y2 [expr {min($y1 + $size, [$die yMax])}]
+  set file $::env(REPORT).tile
+  drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+    -output_file $file -marker_name eco_check_[incr index]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set cx [expr {($bx1 + $bx2) / 2.0 * [$block getDbUnitsPerMicron]}]
+    set cy [expr {($by1 + $by2) / 2.0 * [$block getDbUnitsPerMicron]}]
+    if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} continue
+    # Only a marker on a routed net is the ECO's: the port's full route was
+    # clean at sign-off, and the checker alone also marks pairs of unchanged
+    # nets (496 of 593 markers on the port of d761dc6, none of them among
+    # sign-off's 86).
+    set nets {}
+    foreach source [string trim $sources] {
+      lassign [split $source :] kind name
+      if {$kind eq "iterm"} {
+        set term [$block findITerm $name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        set name [[$term getNet] getName]
+      } elseif {$kind ne "net"} continue
+      lappend nets $name
+    }
+    if {![llength [lmap name $nets { expr {[dict exists $routed $name] ? 1 : [continue]} }]]} continue
+    lappend kept [list $type $nets $bx1 $by1 $layer]
+  }
+}
+
+# RELEASE
+# A marker's held nets are released for the next round.
+set stream [open $::env(RELEASED) a]
+set released {}
+foreach marker $kept {
+  foreach name [lindex $marker 1] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $routed $name] || [dict exists $released $name]} continue
+    dict set released $name 1
+    puts $stream $name
+  }
+}
+close $stream
+set stream [open $::env(REPORT) w]
+foreach marker $kept { puts $stream [join $marker "  "] }
+close $stream
+utl::info FLW 54 "eco check: [dict size $tiles] tiles, [llength $kept] markers, [dict size $released] held nets released: [join [dict keys $released]]"
+if {[llength $kept] == 0} { exit 0 }
+exit [expr {[dict size $released] ? 3 : 1}]
