@@ -127,3 +127,10 @@ The top's ECO on the final views
 ``make final-cluster THREADS_cluster=8`` at d761dc6, on the port's final views. The repair stage (202 s) put 3 delay buffers of 24.4 ps ahead of ``clkbuf_trunk_2_0`` (the port pins 63.4 ps from the registers' mean less the views' insertion of 294.0 ps), took 8 and 10 delay buffers off strip branches 2 and 3 (201.1 and 248.7 ps late), left branches 0 and 1 late by 40.2 and 25.0 ps with none left, and touched 368 cells; 734 nets were to be routed (7 of them left without wires by incremental global routing). Round 1: 455, 33, 26, 12, 10, 10, 8, 8, 8, 8 markers; 8 nets released (among them ``clkbuf_strip_2_delay_0_net``); round 2: 479, 26, 20, 6, 3, 3, 0; 742 wires read back, 0 antenna violations. The stage then stopped at line 29 of ``flow/lib/eco_route.tcl``, which had been edited while it ran: openroad reads a script as it goes, not whole at the start, so the running session read the new file's text at its old offset. make deleted its database. The run took 2,118 s at 8 threads and 14.2 GB; it has to run again.
 
 The top finished from the ECO on the routed views (the first run above) read setup +16.5 ps at SS and hold -7.8 ps at FF (TNS -80.4 ps) in the flow's final report, the hold miss on SI inputs of the tx clamp-enable flops, where strip branch 2 reaches its flops 64 ps after branch 1 (406.6 against 470.7 ps at FF); that top also carried 7 open nets of the kind described above, and it was not signed off.
+
+Checked rounds on the port
+--------------------------
+
+``make eco-port THREADS_port=8`` at 0234a58, on the repaired port of d761dc6 (only the route stage ran again). Round 1 and round 2 of the scratch route went as in the second run (9 markers, 6 nets released, then 0; 204 wires). The router's checker then found 98 markers on rerouted nets over 17 tiles (the same 75 corner-spacing markers that sign-off reported among them) and released 67 held nets, so round 3 routes 198 touched and 73 released nets.
+
+Round 3 routed its 271 nets to 0 router markers (40, 5, 5, 0 after the first pass), and the checker again found 98 markers on rerouted nets and released 68 more held nets; round 4 routes 198 touched and 141 released nets. The count does not fall: each released net, routed against fixed metal again, makes corner-spacing and end-of-line markers with the held nets beside its new wires, which the scratch router does not see. Releasing neighbours therefore moves the markers rather than clearing them. The scratch router has to see those rules against held wires (the held nets kept as regular nets that it may not move), or the released nets have to be routed in a session where their neighbours are regular nets too.
