@@ -133,4 +133,4 @@ Checked rounds on the port
 
 ``make eco-port THREADS_port=8`` at 0234a58, on the repaired port of d761dc6 (only the route stage ran again). Round 1 and round 2 of the scratch route went as in the second run (9 markers, 6 nets released, then 0; 204 wires). The router's checker then found 98 markers on rerouted nets over 17 tiles (the same 75 corner-spacing markers that sign-off reported among them) and released 67 held nets, so round 3 routes 198 touched and 73 released nets.
 
-Round 3 routed its 271 nets to 0 router markers (40, 5, 5, 0 after the first pass), and the checker again found 98 markers on rerouted nets and released 68 more held nets; round 4 routes 198 touched and 141 released nets. The count does not fall: each released net, routed against fixed metal again, makes corner-spacing and end-of-line markers with the held nets beside its new wires, which the scratch router does not see. Releasing neighbours therefore moves the markers rather than clearing them. The scratch router has to see those rules against held wires (the held nets kept as regular nets that it may not move), or the released nets have to be routed in a session where their neighbours are regular nets too.
+Round 3 routed its 271 nets to 0 router markers (40, 5, 5, 0 after the first pass), and the checker again found 98 markers on rerouted nets and released 68 more held nets; round 4 routes 198 touched and 141 released nets. Round 4 (the last, with the router run to its end) routed its 339 nets to 0 router markers; the checker then found 77 markers on rerouted nets, and the stage failed as it must (FLW-0052; 5,009 s at 8 threads and 17.9 GB for the four rounds and three checks). The count barely falls (98, 98, 77): each released net, routed against fixed metal again, makes corner-spacing and end-of-line markers with the held nets beside its new wires, which the scratch router does not see. Releasing neighbours therefore moves the markers rather than clearing them. The scratch router has to see those rules against held wires (the held nets kept as regular nets that it may not move), or the released nets have to be routed in a session where their neighbours are regular nets too.

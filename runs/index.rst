@@ -156,6 +156,16 @@ Each row is one run of the flow that decided something. The records beside this 
      - 86 router markers, 20 DRC markers, 7 nets on M7
      - 52,986 cells, 59.9%
      - ECO route against held wires
+   * - port
+     - 9 (ECO route with the router's checker on the port of run 8; 0234a58)
+     - ECO route, failed after four rounds on 77 markers against held wires
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 98, 98 and 77 checker markers on rerouted nets
+     - 339 nets rerouted in the last round
+     - ECO route against held wires
    * - cluster
      - 7 (third build: frozen LEF, repeated trunk, 320 ps at the ports' pins, hold on the routed views; 72306b8, 1320959)
      - detailed routing, 27 markers left by a trunk rule that the width table forbids

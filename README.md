@@ -14,7 +14,7 @@ What the third build changes, each with its record in `runs/`:
 
 - The port's LEF is frozen at its floor plan, and its Liberty is written from the clock tree, the routed extraction and the final port. The top places, clocks and routes on the early views; its ECO and finish read the final views, because the port's ECO buffers boundary nets (`make check-views`: 10 arcs moved beyond 5 ps, `ack_valid` setup by 45.8 ps; runs record Port views by stage).
 - The top's trunk has repeaters and a rule of wide wires, arrivals are those of the rising edge, strip branches no longer hang on the root net, far ring_clk sinks get buffers of their own, the top's nets into the ports are held to 320 ps of slew, and hold is repaired on the routed port's views. With the width table's trunk widths it routed clean; on its extraction before the ECO the port pins arrive at 313 to 369 ps at SS (490 to 519 ps on the second build). Its ECO on the routed views, then finished on the final views, read setup +16.5 ps at SS and hold -7.8 ps at FF from two strip branches 64 ps apart (runs record Top, third build).
-- The ECO stage repairs, legalizes with unchanged cells locked, and then routes only the nets that it touched, in a scratch session in which every other net is fixed metal; markers release the held nets that they name for a further round, and the wires are copied back and checked. On the port it took 43 minutes in place of the 160 of the failed full reroute (runs record ECO route against held wires). Its router does not see two rules against the fixed metal: the port finished from it carries 86 corner-spacing and end-of-line markers between a rerouted and a held net, and 7 rerouted nets on M7 above the port's M6, so its routing and DRC fail at sign-off. From 0234a58 the scratch session keeps the layer limit and the copied wires are checked with the router's checker, whose markers release the held nets that they name; on the port the markers did not fall (98 in each checked round), because each released net meets new held neighbours that the scratch router does not check against. Routing and DRC stay open (port:routing, port:drc).
+- The ECO stage repairs, legalizes with unchanged cells locked, and then routes only the nets that it touched, in a scratch session in which every other net is fixed metal; markers release the held nets that they name for a further round, and the wires are copied back and checked. On the port it took 43 minutes in place of the 160 of the failed full reroute (runs record ECO route against held wires). Its router does not see two rules against the fixed metal: the port finished from it carries 86 corner-spacing and end-of-line markers between a rerouted and a held net, and 7 rerouted nets on M7 above the port's M6, so its routing and DRC fail at sign-off. From 0234a58 the scratch session keeps the layer limit and the copied wires are checked with the router's checker, whose markers release the held nets that they name; on the port the markers barely fell (98, 98 and 77 in the checked rounds, and the stage then failed as it must), because each released net meets new held neighbours that the scratch router does not check against. Routing and DRC stay open (port:routing, port:drc).
 - The port's SRAMs each have a clock buffer of their own: its clock-pin slew is 42.5 ps at TT (107.2 ps before), and sign-off's clock checks pass. Setup misses by 5.6 ps at 8 clock gate enables, and one pin is at 333 ps of slew (runs record Port area by class and clock-pin slew; ECO route against held wires).
 - Flat timing applies each level's own constraints to its instances (runs record Flat timing of the second build), and `make handoff` builds the integration views, held to the layout by three checks (timing model, UPF, LEF abstract).
 
