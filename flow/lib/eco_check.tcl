@@ -71,15 +71,15 @@ dict for {tile -} $tiles {
   set stream [open $file]
   set text [read $stream]
   close $stream
-  foreach {all type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
+  foreach {all type sources left bottom right top layer} [regexp -all -inline \
       {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    set cx [expr {($bx1 + $bx2) / 2.0 * [$block getDbUnitsPerMicron]}]
-    set cy [expr {($by1 + $by2) / 2.0 * [$block getDbUnitsPerMicron]}]
-    if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} continue
+    set centre_x [expr {($left + $right) / 2.0 * [$block getDbUnitsPerMicron]}]
+    set centre_y [expr {($bottom + $top) / 2.0 * [$block getDbUnitsPerMicron]}]
+    if {$centre_x < $x1 || $centre_x >= $x2 || $centre_y < $y1 || $centre_y >= $y2} continue
     # Only a marker on a routed net is the ECO's: the port's full route was
-    # clean at sign-off, and the checker alone also marks pairs of unchanged
-    # nets (496 of 593 markers on the port of d761dc6, none of them among
-    # sign-off's 86).
+    # clean at sign-off, the checker alone also marks pairs of unchanged nets
+    # (496 of 593 markers on the port of d761dc6), and each of sign-off's 86
+    # routing markers on that port names a rerouted net.
     set nets {}
     foreach source [string trim $sources] {
       lassign [split $source :] kind name
@@ -91,7 +91,7 @@ dict for {tile -} $tiles {
       lappend nets $name
     }
     if {![llength [lmap name $nets { expr {[dict exists $routed $name] ? 1 : [continue]} }]]} continue
-    lappend kept [list $type $nets $bx1 $by1 $layer]
+    lappend kept [list $type $nets $left $bottom $layer]
   }
 }
 
