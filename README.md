@@ -54,7 +54,7 @@ The test command is `make ci`. It runs, in two lanes side by side: sign-off of l
 |---|---|
 | `make ci` | the test command above |
 | `make place-port`, `make place-cluster` | synthesis, floorplan, placement and scan stitching of one level |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree and repair; global and detailed routing; the ECO stage, which repairs slew, setup and hold on the extracted routes and routes the touched nets again; then fill, GDS and extracted timing per mode and corner |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree and repair; global and detailed routing; the ECO stages, which repair slew, setup and hold on the extracted routes (`5_eco_open.odb`) and then route the touched nets against the others held as fixed metal, checking the copied wires with the router's checker (`5_eco.odb`); then fill, GDS and extracted timing per mode and corner |
 | `make lef-port`, `make views-cts-port`, `make views-route-port`, `make abstract-port` | the port's frozen LEF from its floor plan, and its Liberty from the clock tree, the routed extraction and the final port, one session per corner |
 | `make signoff` | both levels to GDS in one make with two jobs, `signoff` at each level, the project's own checks (views against the routed ones, flat timing, clamp check, layout metrics, clock slew, scan shift, four-state runs on the netlists, IR pictures, IR of both levels at 1.25 times the load) and the hand-off with its checks; every stage's time, threads and peak memory go to `build/timeline.txt` |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC per mode, UPF and IR maps of the top and the port, into `build/handoff` |
