@@ -53,11 +53,11 @@ for name in touched:
 # second detailed_route in one session keeps the router's first view of the
 # nets and refuses the guides of nets released from it (DRT-0218). Nets that
 # an earlier round released are routed beside the touched nets.
-round = int(os.environ.get("ECO_ROUND", "1"))
+eco_round = int(os.environ.get("ECO_ROUND", "1"))
 last_round = int(os.environ.get("ECO_LAST_ROUND", "3"))
 released_file = f"{out}/5_eco_released.txt"
 released = []
-if round > 1 and os.path.exists(released_file):
+if eco_round > 1 and os.path.exists(released_file):
     with open(released_file) as names:
         released = [name for name in names.read().split() if name]
 
@@ -164,7 +164,7 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held_names.add(net.getName())
-print(f"[INFO FLW-0041] eco route, round {round}: {len(held_names)} nets held as fixed metal "
+print(f"[INFO FLW-0041] eco route, round {eco_round}: {len(held_names)} nets held as fixed metal "
       f"({boxes} shapes), {blockages} blockages, {len(touched)} touched and {len(released)} released nets to route",
       flush=True)
 
@@ -177,16 +177,16 @@ def pins(net):
 missing = [name for name in routed if name not in guides and pins(block.findNet(name)) > 1]
 if missing:
     fail(f"{len(missing)} nets to route have no guides, such as {missing[0]}")
-with open(f"{out}/5_eco_round{round}.guides", "w") as target:
+with open(f"{out}/5_eco_round{eco_round}.guides", "w") as target:
     for name in routed:
         target.writelines(guides.get(name, []))
-tcl(f"read_guides $out/5_eco_round{round}.guides")
+tcl(f"read_guides $out/5_eco_round{eco_round}.guides")
 # The routing stage's layers: without them the router took 7 nets of the port
 # up to M7.
 tcl("set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer")
 # Against fixed metal the router's later passes seldom clear what its first
 # ten left, so the rounds before the last stop there and release nets.
-limit = "" if round == last_round else "-droute_end_iter 10"
+limit = "" if eco_round == last_round else "-droute_end_iter 10"
 tcl(f"detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1 {limit}")
 
 # MARKERS
@@ -239,12 +239,12 @@ def drop_blockages():
 
 
 if count:
-    if round == last_round:
-        fail(f"{count} markers left after round {round}, listed in {out}/5_eco_drc.rpt")
+    if eco_round == last_round:
+        fail(f"{count} markers left after round {eco_round}, listed in {out}/5_eco_drc.rpt")
     more = sorted((sources | drop_blockages()) & held_names)
     with open(released_file, "w") as names:
         names.write("\n".join(released + more) + "\n")
-    print(f"[INFO FLW-0048] eco route: {count} markers after round {round}; "
+    print(f"[INFO FLW-0048] eco route: {count} markers after round {eco_round}; "
           f"{len(more)} held nets released: {' '.join(more)}", flush=True)
     sys.exit(3)
 
