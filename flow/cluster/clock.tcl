@@ -50,16 +50,23 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# FAR RING SINKS
-# In the crowded spine the legalizer can leave a ring_clk leaf far from part
-# of its cluster: one reached flops 160 um away at 167 ps of slew at TT. Every
-# ring_clk sink farther than 40 um from its driver gets a buffer of its own,
-# one for each group of such sinks within 30 um of each other.
+# FAR SINKS
+# In the crowded spine the legalizer can leave a leaf far from part of its
+# cluster: a ring_clk leaf reached flops 160 um away at 167 ps of slew at TT,
+# and on the third build clkbuf_leaf_82_core_clk at 148.5 um drove the
+# credit clamp-enable flops of three ports at 45.6, 148.2 and 250.8 um, 185.7
+# ps at TT at the far six. Every sink farther than 40 um from its leaf gets a
+# buffer of its own, one for each group of such sinks within 30 um of each
+# other. A ring_clk group hangs on its leaf's net through a BUFx4. A core_clk
+# group takes a BUFx8 beside the leaf, from the net that feeds the leaf, so
+# that its flops stay one buffer deep like the rest of the register tree.
 set far_limit [expr {40 * $dbu}]
 set group_size [expr {30 * $dbu}]
 set far_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match *ring_clk* [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK"} continue
+  set ring [string match *ring_clk* [$net getName]]
+  if {!$ring && ![string match clknet_leaf_*_core_clk [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -83,22 +90,25 @@ foreach net [$block getNets] {
     set xs [lmap item $group {lindex $item 1}]
     set ys [lmap item $group {lindex $item 0}]
     set name clkbuf_far_$far_buffers
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set master [expr {$ring ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $inst setPlacementStatus PLACED
     set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
-    [$inst findITerm A] connect $net
+    set feed [expr {$ring ? $net : [[[$driver getInst] findITerm A] getNet]}]
+    [$inst findITerm A] connect $feed
     [$inst findITerm Y] connect $leaf
     foreach item $group {
       set term [lindex $item 2]
       $term disconnect
       $term connect $leaf
     }
+    utl::info FLW 31 "clock: [llength $group] sinks of [$net getName] on $name from [$feed getName]"
     incr far_buffers
   }
 }
-utl::info FLW 22 "clock: $far_buffers buffers for ring_clk sinks far from their leaf"
+utl::info FLW 22 "clock: $far_buffers buffers for clock sinks far from their leaf"
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
@@ -289,13 +299,18 @@ dict for {key terms} $groups {
 
   # The branch's delay, from its tap to the flops, is taken with the tap at
   # the root and again at each new tap. The tap is the latest of the tree's
-  # buffers within 100 um of the flops' height that does not make them late,
-  # and delay buffers ahead of the branch make up the rest. The port trunk's
+  # buffers within 100 um of the flops' height that leaves room for two delay
+  # buffers ahead of the branch, and delay buffers make up the rest. With that
+  # room the ECO on the extraction can move a branch either way: on the third
+  # build branches 0 and 1 sat on a register tree node with no delay buffer,
+  # 13.8 and 15.4 ps from the mean here and 38.4 and 21.4 ps late on the
+  # extracted routes, and the ECO could not take them back. The port trunk's
   # nodes stand at the spine's east edge, beside the branch, so a branch taps
   # there rather than on the root net, which it would stretch across half the
   # die (346 ps at the pin at SS with two branches on it). A port's own leaf
-# net is no tap, so that no branch loads a port's clock pin.
+  # net is no tap, so that no branch loads a port's clock pin.
   set target [register_mean [get_clocks $root]]
+  set tap_headroom 50e-12
   set sink [get_pins [[lindex $terms 0] getName /]]
   set tap [$block findNet $root]
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -308,7 +323,7 @@ dict for {key terms} $groups {
       if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
       if {abs([lindex [[$driver getInst] getLocation] 1] - $y) > 100 * $dbu} continue
       set arrival [pin_arrival [get_pins [$driver getName /]]]
-      if {$arrival eq "" || $arrival + $branch > $target + 12e-12} continue
+      if {$arrival eq "" || $arrival + $branch > $target - $tap_headroom} continue
       if {$best eq "" || $arrival > [lindex $best 0]} { set best [list $arrival $net] }
     }
     if {$best eq "" || [lindex $best 1] eq $tap} break

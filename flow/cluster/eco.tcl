@@ -94,7 +94,25 @@ foreach inst [$block getInsts] {
 set register_root [$block findInst clkbuf_0_core_clk]
 if {$trunk_root eq "" || $register_root eq "NULL"} { error "eco: no port trunk or register tree root" }
 
-set gap [expr {[register_mean] - $insertion - [port_pins_mean]}]
+# The strip branches are measured here, before the trunk's delay buffers go
+# in: the new buffers' nets have no extracted wires yet, so an arrival read
+# after them takes each at a fraction of its stage. On the third build the
+# branches tapped from the trunk were 22 ps later after routing than the stage
+# had counted, behind two such buffers.
+proc strip_sink {index} {
+  set strip [[ord::get_db_block] findInst clkbuf_strip_$index]
+  foreach term [[[$strip findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { return $term }
+  }
+  error "eco: strip branch $index drives no flop"
+}
+set register_arrival [register_mean]
+set strip_arrivals {}
+for {set index 0} {[$block findInst clkbuf_strip_${index}_spine] ne "NULL"} {incr index} {
+  lappend strip_arrivals [term_arrival [strip_sink $index]]
+}
+
+set gap [expr {$register_arrival - $insertion - [port_pins_mean]}]
 set buffers [expr {int(round(abs($gap) / $step))}]
 set ahead [expr {$gap > 0 ? $trunk_root : $register_root}]
 set delayed [$ahead getName]
@@ -110,17 +128,27 @@ utl::info FLW 34 "eco: port pins [format %.1f [expr {$gap * 1e12}]] ps from the 
 # gets more delay buffers, spread along the branch from its spine buffer
 # toward the strip, so that the legalizer never stacks them on one site. A
 # late branch loses buffers from its chain, and one that is still late with
-# its chain empty is reported.
-set target [register_mean]
+# its chain empty is reported. The trunk's delay buffers above move a branch
+# by their stages when the branch hangs below them, and the registers' mean
+# when they went ahead of the register tree.
+proc below {inst ahead} {
+  while {1} {
+    if {[$inst getName] eq $ahead} { return 1 }
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} { return 0 }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+}
+set shift [expr {$buffers * $step}]
+set target [expr {$register_arrival + ($gap > 0 ? 0 : $shift)}]
 set index 0
 while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
   set strip [$block findInst clkbuf_strip_$index]
-  set sink ""
-  foreach term [[[$strip findITerm Y] getNet] getITerms] {
-    if {[$term isInputSignal]} { set sink $term; break }
-  }
-  if {$sink eq ""} { error "eco: strip branch $index drives no flop" }
-  set error [expr {[term_arrival $sink] - $target}]
+  set arrival [lindex $strip_arrivals $index]
+  if {[below $spine $delayed]} { set arrival [expr {$arrival + $shift}] }
+  set error [expr {$arrival - $target}]
 
   # The chain from the spine buffer back to its tap.
   set chain {}
@@ -145,7 +173,9 @@ while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
     set branch_step [expr {$chain_delay / $chain_length}]
   }
   set change_step [expr {$error > 0 ? $branch_step : $step}]
-  set change [expr {int(-$error / $change_step)}]
+  # Rounded to the nearest stage: truncation left branch 3 of the third
+  # build a whole stage late.
+  set change [expr {int(round(-$error / $change_step))}]
   if {$change > 0} {
     lassign [$spine getLocation] spine_x spine_y
     lassign [$strip getLocation] strip_x strip_y
