@@ -173,15 +173,15 @@ endef
 MODES_port := func scan_shift
 MODES_cluster := func func_vdds_off scan_shift
 
-# The top's routing and ECO read the views of the routed port, which hold
-# repair needs, so the top's ECO runs beside the port's. Its finish reads the
-# final views with the port's GDS. The port's ECO swaps Vt only and keeps its
-# boundary (0.3 ps on every arc against the routed views at 69c7ddd), and
-# make check-views fails if an arc moves by more than 5 ps.
+# The top's routing reads the views of the routed port, which its hold
+# repair needs. Its ECO and finish read the final views with the port's GDS:
+# the port's ECO repairs slew in the west strip, and on the port routed at
+# c443f37 its 5 buffers moved the ack_valid and tx_credit arcs by up to
+# 19.9 ps against the routed views (make check-views).
 ROUTE_STAMPS_cluster := $(FLOW)/port/views_route.stamp
 ROUTE_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
-ECO_STAMPS_cluster := $(FLOW)/port/views_route.stamp
-ECO_VIEWS_cluster := $(FLOW)/port/views_route/rtx_port_slow.lib
+ECO_STAMPS_cluster := $(FLOW)/port/views.stamp
+ECO_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 FINAL_STAMPS_cluster := $(FLOW)/port/views.stamp
 FINAL_VIEWS_cluster := $(FLOW)/port/views/rtx_port_slow.lib
 GDS_BLOCKS_cluster = $(FLOW)/port/views/rtx_port.lef $(FLOW)/port/final.gds
@@ -190,7 +190,7 @@ $(foreach level,port cluster,$(eval $(call layout_rules,$(level))))
 # Each stage of the top reads the port's views of its own step.
 $(FLOW)/cluster/2_floorplan.odb $(FLOW)/cluster/3_place.odb $(FLOW)/cluster/3_place.timing.txt $(FLOW)/cluster/4_cts.odb: block_views = $(FLOW)/port/views_cts
 $(FLOW)/cluster/5_route.odb: block_views = $(FLOW)/port/views_route
-$(FLOW)/cluster/5_eco_open.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views_route
+$(FLOW)/cluster/5_eco_open.odb $(FLOW)/cluster/5_eco.odb: block_views = $(FLOW)/port/views
 $(FLOW)/cluster/final.odb: block_views = $(FLOW)/port/views
 
 # PORT VIEWS
@@ -344,16 +344,23 @@ signoff-port-built: $(FLOW)/port/final.odb $(FLOW)/port/views/rtx_port_slow.lib
 signoff-port signoff-cluster: signoff-%:
 	scripts/timed $*/signoff $(SIGNOFF_CORES) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
-# The top is routed, and its hold repaired, on the views of the routed port.
-# The port's ECO keeps its boundary if each final view matches them within
-# 5 ps on every arc. A view with one setup arc moved by 20 ps must fail.
+# The top is routed, and its hold repaired, on the views of the routed port,
+# and its ECO and finish read the final views. The check fails unless the
+# top's ECO ran on the final views of the present port, whose stamp its own
+# stamp must hold, and it reports, pin group by pin group, how far the routed
+# views lay from the final ones. A view with one setup arc moved by 20 ps must
+# fail the comparison, and a top whose ECO stamp lacks the views' must fail.
 check-views:
+	scripts/check_eco_views.sh $(FLOW)/port/views.stamp $(FLOW)/cluster/eco.stamp
 	for corner in $(ABSTRACT_CORNERS); do \
-	  scripts/compare_views.py $(FLOW)/port/views_route/rtx_port_$$corner.lib $(FLOW)/port/views/rtx_port_$$corner.lib || exit 1; \
+	  scripts/compare_views.py --report $(FLOW)/port/views_route/rtx_port_$$corner.lib $(FLOW)/port/views/rtx_port_$$corner.lib || exit 1; \
 	done
 	@if scripts/compare_views.py tests/cases/views_used.lib tests/cases/views_setup_moved.lib; then \
 	  echo "compare_views passed a moved arc"; exit 1; \
 	else echo "tests/cases/views_setup_moved.lib: rejected as expected"; fi
+	@if scripts/check_eco_views.sh tests/cases/views_stamp_other.stamp $(FLOW)/cluster/eco.stamp; then \
+	  echo "check_eco_views passed a stamp of other views"; exit 1; \
+	else echo "tests/cases/views_stamp_other.stamp: rejected as expected"; fi
 
 flat-timing:
 	scripts/flat_timing.sh $(SIGNOFF_NETLISTS) --spef $(SIGNOFF_SPEFS)

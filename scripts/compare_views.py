@@ -122,10 +122,14 @@ def arcs(path):
 
 # Every table of every timing group of every pin is compared value by value.
 def main():
-    parser = argparse.ArgumentParser(usage="compare_views.py USED FINAL [--tolerance PS]")
+    parser = argparse.ArgumentParser(usage="compare_views.py USED FINAL [--tolerance PS] [--report]")
     parser.add_argument("used")
     parser.add_argument("final")
     parser.add_argument("--tolerance", type=float, default=5.0)
+    # With --report an arc that moved beyond the tolerance is listed and does
+    # not fail; an arc in one view only, or a view that cannot be read, still
+    # fails.
+    parser.add_argument("--report", action="store_true")
     options = parser.parse_args()
     try:
         used = arcs(options.used)
@@ -134,6 +138,7 @@ def main():
         print(f"VIEWS FAIL: {error}")
         return 1
     faults = []
+    moved = []
     for key in sorted(set(used) ^ set(final)):
         faults.append(f"arc {'/'.join(key)} is in only one view")
     worst = {}
@@ -149,16 +154,19 @@ def main():
         if change > worst.get(group, (-1.0,))[0]:
             worst[group] = (change, "/".join(key))
         if change > options.tolerance:
-            faults.append(f"arc {'/'.join(key)} moved {change:.1f} ps")
+            moved.append(f"arc {'/'.join(key)} moved {change:.1f} ps")
     for name, _ in GROUPS:
         if name in worst:
             print(f"{name:34s} {worst[name][0]:7.1f} ps  {worst[name][1]}")
     print(f"{len(set(used) & set(final))} arcs compared, tolerance {options.tolerance:g} ps")
-    if faults:
-        for fault in faults[:40]:
-            print(f"  {fault}")
-        print(f"VIEWS FAIL: {len(faults)} faults")
+    for fault in (faults + moved)[:40]:
+        print(f"  {fault}")
+    if faults or (moved and not options.report):
+        print(f"VIEWS FAIL: {len(faults) + len(moved)} faults")
         return 1
+    if moved:
+        print(f"VIEWS MOVED: {len(moved)} arcs beyond {options.tolerance:g} ps, reported")
+        return 0
     print("VIEWS PASS")
     return 0
 
