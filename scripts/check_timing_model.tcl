@@ -84,6 +84,10 @@ proc shift_arc {source target pin timing_type shift} {
 if {$side eq "model"} {
   set model $::env(MODEL)
   if {![file exists $model]} { give_up "no model $model" }
+  # The early library of the same cell serves min analysis: its
+  # clock-to-output arcs are the earliest (flow/lib/handoff_views.tcl).
+  set early [file rootname $model]_early.lib
+  if {![file exists $early]} { give_up "no early model $early" }
   if {$::env(CASE) ne ""} {
     if {![file exists $::env(CASE)]} { give_up "no case $::env(CASE)" }
     source $::env(CASE)
@@ -93,7 +97,8 @@ if {$side eq "model"} {
     puts "INFO $::env(CASE): $case_timing_type of $case_pin moved by $case_shift ps in $tables tables of $shifted_model"
     set model $shifted_model
   }
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early
   set netlist [open $::env(TOP_NETLIST)]
   set names {}
   set declarations {}

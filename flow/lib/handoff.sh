@@ -34,14 +34,29 @@ done
 rm -rf "$out"
 mkdir -p $out/cluster/sdc $out/cluster/ir $out/port/sdc $logs
 
-# CLUSTER TIMING MODELS AND ABSTRACT
-# Each corner in a session of its own, on the port's final views.
+# PORT TIMING VIEWS
+# The port's views are those that the top was signed off with, each with an
+# early library for min analysis (flow/lib/early_model.tcl), written from the
+# final port one corner a session.
 for corner in $corners; do
-  LEVEL=cluster OUT=$cluster THREADS=$threads BLOCK_VIEWS=$views CORNER=$corner VIEWS=$out/cluster \
+  LEVEL=port OUT=$port THREADS=$threads BLOCK_VIEWS=$views CORNER=$corner VIEWS=$out/port \
+    openroad -no_init -no_splash -exit flow/lib/handoff_views.tcl > $logs/port_views_$corner.log 2>&1 ||
+    { tail -20 $logs/port_views_$corner.log; fail "port views at $corner"; }
+  cmp -s $views/rtx_port_$corner.lib $out/port/rtx_port_$corner.lib || fail "rtx_port_$corner.lib differs from $views"
+  [ -s $out/port/rtx_port_${corner}_early.lib ] || fail "no early port view written at $corner"
+  echo "rtx_port_${corner}_early.lib: $(grep 'FLW-0062' $logs/port_views_$corner.log | sed 's/.*outputs/outputs/')"
+done
+
+# CLUSTER TIMING MODELS AND ABSTRACT
+# Each corner in a session of its own, on the port's final views, with the
+# port's early views for min analysis.
+for corner in $corners; do
+  LEVEL=cluster OUT=$cluster THREADS=$threads BLOCK_VIEWS=$views BLOCK_EARLY=$out/port CORNER=$corner VIEWS=$out/cluster \
     openroad -no_init -no_splash -exit flow/lib/handoff_views.tcl > $logs/cluster_views_$corner.log 2>&1 ||
     { tail -20 $logs/cluster_views_$corner.log; fail "cluster views at $corner"; }
   [ -s $out/cluster/rtx_cluster_$corner.lib ] || fail "no model written at $corner"
-  echo "rtx_cluster_$corner.lib: $(grep -c 'timing_type' $out/cluster/rtx_cluster_$corner.lib) arcs"
+  [ -s $out/cluster/rtx_cluster_${corner}_early.lib ] || fail "no early model written at $corner"
+  echo "rtx_cluster_$corner.lib: $(grep -c 'timing_type' $out/cluster/rtx_cluster_$corner.lib) arcs; rtx_cluster_${corner}_early.lib: $(grep -c 'timing_type' $out/cluster/rtx_cluster_${corner}_early.lib) arcs"
 done
 [ -s $out/cluster/rtx_cluster.lef ] || fail "no abstract written"
 for net in VDD VDDS VSS; do
@@ -66,9 +81,6 @@ cp $port/final.v $out/port/rtx_port.v
 cp $port/final_supplies.v $out/port/rtx_port_supplies.v
 cp $port/final.spef $out/port/rtx_port.spef
 cp $views/rtx_port.lef $out/port/rtx_port.lef
-for corner in $corners; do
-  cp $views/rtx_port_$corner.lib $out/port/rtx_port_$corner.lib
-done
 cp constraints/cluster.upf $out/cluster/rtx_cluster.upf
 
 # MODE CONSTRAINTS

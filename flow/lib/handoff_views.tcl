@@ -1,7 +1,13 @@
 source flow/lib/session.tcl
+source flow/lib/early_model.tcl
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 read_corner_libs $corner
+# The hardened blocks' early views serve min analysis, so that the top's
+# earliest clock-to-output counts the ports' own.
+foreach block $blocks {
+  read_liberty -min $::env(BLOCK_EARLY)/${block}_${corner}_early.lib
+}
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_checked_sdc constraints/${::env(LEVEL)}_abstract.sdc
@@ -9,9 +15,16 @@ read_spef $out/final.spef
 
 # VIEWS
 # One corner a session, as for the port: with several loaded, the fast view
-# would get the slow clock-to-output.
+# would get the slow clock-to-output. The port's model is its sign-off view,
+# copied beside this session's output; the top's is written here.
 file mkdir $views
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-if {$corner eq "slow"} {
+set model $views/${design}_$corner.lib
+if {$blocks eq {}} {
+  file copy -force $::env(BLOCK_VIEWS)/${design}_$corner.lib $model
+} else {
+  write_timing_model -library_name ${design}_$corner $model
+}
+if {$corner eq "slow" && $blocks ne {}} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
+write_early_model $model [file rootname $model]_early.lib ${design}_${corner}_early
