@@ -4,14 +4,15 @@ SHELL := /bin/bash
 FLOW := build/flow
 THREADS ?= 8
 SIGNOFF_CORES ?= 4
-# make signoff builds both levels at once: the port's stages take 8 threads,
-# the top's 4 and the port's sign-off run 3, so that at most 15 run together.
+# A stage takes THREADS_LEVEL_STAGE threads where that is set, and
+# THREADS_LEVEL otherwise (make signoff below sets them).
 THREADS_port ?= $(THREADS)
 THREADS_cluster ?= $(THREADS)
 export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
-STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(THREADS_$(level)) BLOCK_VIEWS=$(block_views)
+stage_threads = $(or $(THREADS_$(level)_$(2)),$(THREADS_$(level)))
+STAGE_ENV = LEVEL=$(level) OUT=$(FLOW)/$(level) THREADS=$(stage_threads) BLOCK_VIEWS=$(block_views)
 
 .DELETE_ON_ERROR:
 .PHONY: all ci help FORCE
@@ -59,7 +60,7 @@ define stamp
 endef
 
 # Each stage adds its start, end, threads and peak memory to build/timeline.txt.
-run_stage = $(STAGE_ENV) scripts/timed $(level)/$(2) $(THREADS_$(level)) $(OPENROAD) $(1) > $(FLOW)/$(level)/$(2).log 2>&1 || { tail -40 $(FLOW)/$(level)/$(2).log; exit 1; }
+run_stage = $(STAGE_ENV) scripts/timed $(level)/$(2) $(stage_threads) $(OPENROAD) $(1) > $(FLOW)/$(level)/$(2).log 2>&1 || { tail -40 $(FLOW)/$(level)/$(2).log; exit 1; }
 
 # PORT AND CLUSTER STAGES
 define level_rules
@@ -316,27 +317,38 @@ CLUSTER_FINAL := $(FLOW)/cluster/final.odb
 # one set of RC rules for both corners, as sign-off's extraction has.
 SIGNOFF_NETLISTS := $(FLOW)/cluster/final.v $(FLOW)/port/final.v
 SIGNOFF_SPEFS := $(FLOW)/cluster/final.spef $(FLOW)/port/final.spef
-SIGNOFF_CHECKS := check-views flat-timing clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
-  layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off ir-maps ir-total \
-  handoff check-timing-model check-upf check-abstract
+# The checks of the first list run beside the top's sign-off run, at 4
+# threads beside its 11. Flat timing waits for it, to keep away from its DRC
+# and LVS in memory, and the IR pictures, the IR totals and the hand-off read
+# its IR results.
+SIGNOFF_BESIDE := check-views clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
+  layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off
+SIGNOFF_AFTER := flat-timing ir-maps ir-total handoff check-timing-model check-upf check-abstract
+SIGNOFF_CHECKS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 
 .PHONY: signoff signoff-layout signoff-port-built signoff-port signoff-cluster check-views $(SIGNOFF_CHECKS)
 signoff:
 	@rm -rf $(SIGNOFF_OUT) build/timeline.txt && mkdir -p $(SIGNOFF_OUT)
 	@date -u +%s > $(SIGNOFF_OUT)/start
 	@scripts/run_steps $(SIGNOFF_OUT) signoff-layout
-	@scripts/run_steps $(SIGNOFF_OUT) signoff-cluster $(SIGNOFF_CHECKS)
+	@SIGNOFF_CORES=11 scripts/run_steps $(SIGNOFF_OUT) signoff-cluster & \
+	  THREADS=4 HANDOFF_THREADS=4 scripts/run_steps $(SIGNOFF_OUT) $(SIGNOFF_BESIDE); wait
+	@scripts/run_steps $(SIGNOFF_OUT) $(SIGNOFF_AFTER)
 	@passed=$$(grep -l '^pass' $(SIGNOFF_OUT)/*.result | wc -l); failed=$$(grep -l '^fail' $(SIGNOFF_OUT)/*.result | wc -l); \
 	echo "make signoff: $$passed steps passed, $$failed failed, $$(( $$(date -u +%s) - $$(cat $(SIGNOFF_OUT)/start) )) s"; \
 	grep -h "^SIGNOFF " build/signoff/port/*.log build/signoff/cluster/*.log 2>/dev/null | tail -2; \
 	test $$failed -eq 0
 
-# Both levels are built in one make with two jobs, so the top's floor plan,
-# placement, tree and routing run beside the port's routing, and the port's
-# sign-off beside the top's ECO and finish. The top's whole sign-off follows,
-# because its levels and ir checks read the port's finished run.
+# Both levels are built in one make with two jobs. The top's floor plan,
+# placement and tree run beside the port's global routing; the port's
+# detailed routing then runs alone at 11 threads, since the top's routing
+# waits for the routed port's views. The top's routing, ECO and finish, at 7
+# threads, run beside the port's ECO, finish and sign-off run (7 and 6), so
+# that at most 15 threads run together once the port is routed. The top's
+# whole sign-off follows, because its levels and ir checks read the port's
+# finished run.
 signoff-layout:
-	$(MAKE) -j2 -k --no-print-directory THREADS_port=8 THREADS_cluster=4 SIGNOFF_CORES=3 final-cluster signoff-port-built
+	$(MAKE) -j2 -k --no-print-directory THREADS_port=7 THREADS_port_detail_route=11 THREADS_cluster=7 SIGNOFF_CORES=6 final-cluster signoff-port-built
 
 signoff-port-built: $(FLOW)/port/final.odb $(FLOW)/port/views/rtx_port_slow.lib
 	scripts/timed port/signoff $(SIGNOFF_CORES) signoff run signoff/port.toml -j $(SIGNOFF_CORES) --out build/signoff/port

@@ -360,8 +360,8 @@ In the top, the builder's tree serves only the top's own registers in the spine,
 - Port trunk. A balanced binary trunk of BUFx12 runs down the east edge of the spine. Each node stands midway between the two that it drives, so both branches of a node have the same length, and each port has one leaf buffer facing its clock pin across the column channel. A branch longer than 105 um gets repeaters at equal spacing, the same number on both branches of a node, to keep the slew at a BUFx12 input near 60 ps at SS. The ports stand 102.6 um apart, so only the two branches of the root (205.2 um) are that long, and the trunk has three levels and 2 repeaters.
 - Wide trunk wires. The trunk's nets and the nets on which the strip branches cross the column use a non-default rule of wide wires on M4 to M7. The kit's width table allows only a few widths above the minimum, so the rule takes the next of them (0.12 um on M4 and M5, 0.16 um on M6 and M7, five times the minimum, with the wide-metal spacing of 0.072 um). A first rule of double width, which the table does not allow, left 27 width markers on M4 and M5 that the router could not clear (runs record Top, third build).
 - Register tree behind the port pins. A port's registers are clocked later than its core_clk pin by the port's rising insertion, the mean of the minimum and maximum rise of core_clk's clock-tree path in the port's view. Delay buffers go in at the root of the register tree while the top's registers are early, or at the root of the trunk while they are late, until their mean lies within 12 ps of the pins' mean plus that insertion.
-- East strip branches. The dozen flops of the tx clamp enables stand beside their clamps in the east strip. Left on the register tree, they stretched it across the port column, and its branch points landed on the ports. The flops of each enable get a branch of their own, a buffer at the spine's east edge at their height that drives a wire across the column to a buffer beside them. The branch is tapped on the latest trunk or register-tree buffer within 100 um of its height whose arrival does not make the flops late, rather than on the root net, which it would stretch across half the die. Delay buffers ahead of the branch make up the rest to the registers' mean.
-- Far ring sinks. In the crowded spine the legalizer can leave a ring_clk leaf far from part of its cluster. Every ring_clk sink more than 40 um from its leaf driver gets a BUFx4 of its own, one for each group of such sinks within 30 um of each other.
+- East strip branches. The dozen flops of the tx clamp enables stand beside their clamps in the east strip. Left on the register tree, they stretched it across the port column, and its branch points landed on the ports. The flops of each enable get a branch of their own, a buffer at the spine's east edge at their height that drives a wire across the column to a buffer beside them. The branch is tapped on the latest trunk or register-tree buffer within 100 um of its height whose arrival leaves room for two delay buffers (50 ps) ahead of the branch, rather than on the root net, which it would stretch across half the die. Delay buffers ahead of the branch make up the rest to the registers' mean. The room lets the ECO stage move a branch either way: on the third build branches 0 and 1 were tapped with no delay buffer, 13.8 and 15.4 ps from the mean in the tree stage and 38.4 and 21.4 ps late on the extracted routes, and the ECO could not take them back.
+- Far sinks. In the crowded spine the legalizer can leave a leaf far from part of its cluster. Every sink more than 40 um from its leaf driver gets a buffer of its own, one for each group of such sinks within 30 um of each other. A ring_clk group hangs on its leaf's net through a BUFx4. A core_clk group gets a BUFx8 from the net that feeds its leaf, so that its flops stay one buffer deep like the rest of the register tree: on the third build ``clkbuf_leaf_82_core_clk`` at 148.5 um drove the credit clamp-enable flops of three ports at 45.6, 148.2 and 250.8 um, and the far six read 185.7 ps of clock slew at TT.
 
 The ring_clk pins of the ports stay with the builder, since the ring's budgets are 4 ns.
 
@@ -465,7 +465,7 @@ Liberty is written three times, at SS, TT and FF, one corner a session (``flow/l
      - its extraction
      - finish, sign-off and hand-off
 
-The clock-tree views are good for placement and for the tree's structure, but not for hold. Between the clock-tree and routed views of the second build's port, arcs moved by up to 206.4 ps at SS (hold at ``in_data[168]``), and core_clk's insertion (minimum and maximum rise) went from 289 and 432 ps to 245 and 356 ps (runs record Port views by stage). ``make check-views`` compares the final views with the routed views that the top's ECO read, arc by arc, and fails when any arc has moved by more than 5 ps, since the top's ECO would then have to run again on the final views. It rejects a test view with one setup arc moved by 20 ps. On the port finished at 69c7ddd, whose ECO swapped 2 cells in Vt, no arc moved by more than 0.3 ps.
+The clock-tree views are good for placement and for the tree's structure, but not for hold. Between the clock-tree and routed views of the second build's port, arcs moved by up to 206.4 ps at SS (hold at ``in_data[168]``), and core_clk's insertion (minimum and maximum rise) went from 289 and 432 ps to 245 and 356 ps (runs record Port views by stage). The top's routing and its hold repair read the routed views. Its ECO and finish read the final views, since the port's ECO adds slew buffers in the west strip: on the port routed at c443f37 its 5 buffers moved the ``ack_valid`` and ``tx_credit`` arcs by up to 19.9 ps at SS against the routed views (``make check-views``), while an ECO of Vt swaps only had moved no arc by more than 0.3 ps. ``make check-views`` fails unless the stamp of the top's ECO holds the stamp of the present final views, and reports, pin group by pin group, how far the routed views lay from the final ones. It rejects a stamp of other views and a test view with one setup arc moved by 20 ps.
 
 Repair on global routes
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -480,7 +480,7 @@ Both levels repair on their extracted routes after detailed routing and route ag
 - Vt swaps come first, because a swap keeps the cell's pins and wires. When they are all that the repair needs, the stage leaves incremental global routing open, so that no wire is taken away, and the route stage has nothing to route.
 
 - The stage reads the routed database with the SPEF that detailed routing writes, at SS and FF. Nets that the repair adds are estimated from placement.
-- The level's own changes come first (``flow/LEVEL/eco.tcl``, the top only), then Vt swaps for setup, then slew, setup and hold repair with new and resized cells, with pin swaps and buffer removal left out.
+- Vt swaps for setup come first, then the level's own changes (``flow/LEVEL/eco.tcl``), then slew, setup and hold repair with new and resized cells, with pin swaps and buffer removal left out. In the port the level's changes split a net whose loads read over 300 ps of slew on the extraction behind the largest buffer: the half of its loads farther from the driver moves to a second buffer of the same master, fed from the driver's input. The resizer rebuffers long wires and leaves such a short, heavily loaded net alone: ``net4142`` (BUFx24, 148 AND2 inputs within 8 x 23 um) read 330.2 ps at FF at 22 pins after its repair. The port's own repair then adds slew buffers on the west strip.
 - Every cell whose footprint did not change is locked while the legalizer places the new and resized cells, so that its wires stay. On the second build's port the repair then touched 91 cells and 179 nets instead of 581 and 992, and the flow's estimate over the extraction went from -26.6 to +6.7 ps setup and from -8.0 to +10.1 ps hold (``make eco-port`` with the stage of c83d87e, 8 threads).
 - Every net of a cell that is new, resized or moved loses its wires, and incremental global routing guides those nets with every other net's routes as usage. That global routing also takes the wires off every net that the repair made dirty, such as the nets of a cell swapped in Vt, so every net with pins and no wire is routed too.
 - The touched nets are routed in a stage of their own (``flow/lib/eco_route.tcl``, ``make eco-LEVEL`` runs both). A scratch session from the stage's DEF (``flow/lib/eco_route.py``) turns every other routed net into special wires of the same shapes, so that the router treats them as fixed metal, and routes only the touched nets on their guides. A marker that the router leaves against fixed metal releases the held nets that it names, which are routed again in the next round on the gcells around their own wires. After each clean round the copied wires are checked with the router's checker over 40 um tiles (``flow/lib/eco_check.tcl``), which finds corner-spacing and end-of-line markers against held wires that the scratch router does not report. Each such marker becomes a routing blockage, 20 nm wider than the marker, in the next round's scratch session. A blockage that a touched net cannot route around is dropped, and the held nets of its marker are released instead. A marker after the sixth round fails the stage. On the top of cb487c9 the third round ended clean with 20 blockages (runs record ECO route against held wires). The routed wires are encoded back into the repaired database; the stage fails on any net whose encoded length or shape count differs, and on any net left with pins and no wire. Run on the whole database instead, the router had passed over every net (27 minutes for 187 touched nets on the port) and lost access points on untouched SI pins (DRT-1231, runs record ECO route against held wires).
@@ -488,7 +488,8 @@ Both levels repair on their extracted routes after detailed routing and route ag
 At the top the stage first brings the clock back into balance on the routed views, which the tree stage could not read (``flow/cluster/eco.tcl``).
 
 - The port pins are balanced against the registers again with the insertion of the routed views. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early).
-- Each strip branch is tapped again on the extraction, against the registers' mean. A branch less than one stage of its chain from the mean keeps its chain. An early branch gets more delay buffers, spread along the branch from its spine buffer toward the strip so that the legalizer never stacks them on one site. A late branch loses as many buffers as its error spans stages of its own chain on the routes, and one whose chain is empty and is still late is reported. The stage is measured on the chain itself, because on the third build branches 2 and 3 were 201 and 249 ps late with 15 and 17 buffers, while one stage of the trunk's delay chain read 24.4 ps.
+- Each strip branch is tapped again on the extraction, against the registers' mean. A branch less than one stage of its chain from the mean keeps its chain. An early branch gets more delay buffers, spread along the branch from its spine buffer toward the strip so that the legalizer never stacks them on one site. A late branch loses as many buffers as its error spans stages of its own chain on the routes, rounded to the nearest stage, and one whose chain is empty and is still late is reported. The stage is measured on the chain itself, because on the third build branches 2 and 3 were 201 and 249 ps late with 15 and 17 buffers, while one stage of the trunk's delay chain read 24.4 ps.
+- The branches' arrivals are read before the trunk's delay buffers go in, and those buffers count at the stage delay of the tree's chain for every branch below them. Read after them, each new buffer's net has no extracted wire, and on the third build the branches tapped from the trunk came out 22 ps later after the ECO's routing than the stage had counted (two trunk buffers); truncating the change to whole stages left branch 3 another stage late.
 
 The top's ECO stage in this form ran on the third build twice, on the routed and on the final views (runs record ECO route against held wires): it left strip branch 2 64 ps after branch 1, and hold at -7.8 ps at FF. In the second build it moved the taps of the strip branches and put each chain's buffers on one site, and the legalizer spread them into long nets (runs record Top clock tree and routing, section Second build: the top's clock structure).
 
@@ -497,9 +498,9 @@ Whole sign-off
 
 ``make signoff`` builds both levels to GDS, signs them off and makes the hand-off (``Makefile``, section WHOLE SIGN-OFF).
 
-#. The two levels' chains run in one make with two jobs. The port's stages take 8 threads, the top's 4 and the port's sign-off run 3, so at most 15 threads run together. The top's floor plan, placement, tree and routing run beside the port's routing, and the port's sign-off beside the top's ECO and finish.
-#. The top's whole sign-off run starts after the port's has ended, because its ``levels`` and ``ir`` checks read the port's finished run.
-#. The project's own checks follow (views, flat timing, clamps, layout metrics, clock slew, scan shift, four-state runs, IR maps and totals), then the hand-off with its checks of the timing model, the UPF and the abstract. A failing step does not stop the others, and make signoff fails at the end if any step failed.
+#. The two levels' chains run in one make with two jobs. The top's floor plan, placement and tree run beside the port's global routing. The port's detailed routing then runs alone at 11 threads, because the top's routing waits for the routed port's views: its hold repair needs them (the clock-tree views ask up to 206 ps more hold at the ports' pins). The top's routing, ECO and finish then run at 7 threads beside the port's ECO (7) and its sign-off run (6). A stage's thread count is ``THREADS_LEVEL_STAGE`` where that is set, and ``THREADS_LEVEL`` otherwise.
+#. The top's whole sign-off run starts after the port's has ended, because its ``levels`` and ``ir`` checks read the port's finished run. It takes 11 cores, and the project's lighter checks run beside it at 4 threads (views, clamps, layout metrics, clock slew, scan shift, four-state runs).
+#. Flat timing follows the top's run, to keep away from its DRC and LVS in memory, then the IR pictures and totals and the hand-off with its checks of the timing model, the UPF and the abstract, which read the top's IR results. A failing step does not stop the others, and make signoff fails at the end if any step failed.
 
 Each stage adds its start, end, threads, peak memory and exit status to ``build/timeline.txt`` (``scripts/timed``), which make signoff clears when it starts. A stage runs again only when the hashes of its inputs change. The layout stages hash the flow SDC with the files that it sources, the reports add the mode SDCs, and the views add the abstract's SDC. make signoff has not yet run to its end from a clean checkout (runs record make signoff from a clean checkout).
 
