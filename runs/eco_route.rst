@@ -168,3 +168,16 @@ The top routed at cb487c9 (one repair round on its global routes, ``flow/cluster
 The earlier run of the blockage rounds on this top (cb487c9, before the fallback) ended with one router marker between ``net8296`` and a blockage on M2 in its sixth round. From ddd5032 such a blockage is dropped and the held nets of its marker are released; that path did not have to run here.
 
 The top finished from that ECO (``make final-cluster THREADS_cluster=8 THREADS_port=6`` at aa1c62c) read, in the flow's final report on the port's final views: func setup +13.2 ps at SS and +185.6 ps at FF, hold +27.5 ps at SS and -1.6 ps at FF at one endpoint (input ``port5_ack_cumulative[4]``, TNS -1.6 ps); func_vdds_off the same; scan_shift setup +166.3 and +447.9 ps, hold -1.6 ps at FF. It has not been signed off whole.
+
+Slew repair on the port with blockages
+--------------------------------------
+
+The port routed at c443f37 went through the ECO again with its slew repair on (``flow/port/eco.tcl`` at 5029ba3, ``make signoff-port-built THREADS_port=7 SIGNOFF_CORES=6``). The first attempt stopped in round 2 with a Python error in the scratch router's script: the round number had been named ``round``, which hid the built-in function on the path that drops a blockage (fixed at 5029ba3). Run again:
+
+- ECO: 2 Vt swaps for setup and the clock leaf's swap as before, then repair_design found 6 slew violations and put 5 buffers on them; 5 cells new and 10 nets to route.
+- ECO route: round 1 clean for the router, 10 checker markers, each a blockage; round 2 left 4 router markers against blockages, whose held nets were released (``_07133_``, ``_23172_``, ``_23789_``, ``_37014__copy1``); round 3 clean for the router with 5 checker markers; round 4 clean for both. 2,727 s at 7 threads, 8.2 GB.
+- Flow's final report: func setup +7.5 ps at SS and +200.8 ps at FF, hold +18.7 ps at SS and +5.1 ps at FF.
+- Sign-off (``signoff run signoff/port.toml -j 6 --record``): SIGNOFF FAIL with 27 checks passed; record failed only because its pending row was still listed; electrical open with 22 pins over 320 ps at FF, worst 330.2 ps at ``_52939_/A``, all on ``net4142``. The repair had fixed the other net (from ``place4635``) and left ``net4142`` as it was. The flow's own session reads the same 330.2 ps on that pin, and no other net over 300 ps.
+- ``make check-views``: the buffers moved the ``ack_valid`` and ``tx_credit`` arcs by up to 19.9 ps at SS against the routed views, so from c615694 the top's ECO reads the final views.
+
+The net is short and heavily loaded: ``place4142`` (BUFx24) drives 148 AND2 inputs within 8 x 23 um, and the resizer, which rebuffers long wires, leaves it alone. From this run the port's ECO hook splits such a net (section below).

@@ -210,3 +210,14 @@ while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
   utl::info FLW 32 "eco: strip branch $index was [format %.1f [expr {$error * 1e12}]] ps from the registers' mean with $chain_length delay buffers of [format %.1f [expr {$branch_step * 1e12}]] ps; change of $change"
   incr index
 }
+
+# HOLD AT THE PORTS' PINS
+# The new delay buffers' nets are estimated from placement until they are
+# routed, and the ports' clock pins then move. On the top routed at a19dc12
+# the stage's hold repair met +5.4 ps on its estimate, and the routed ECO read
+# -7.4 ps at FF at the ports' acknowledgment inputs (TNS -142.8 ps), 12.8 ps
+# less, behind the trunk's two new delay buffers. Hold is therefore repaired
+# here once more with a margin of 15 ps, on the extraction with the new nets
+# estimated; the stage's own repair with 5 ps follows.
+read_extraction
+repair_timing -hold -hold_margin 15 -skip_pin_swap -skip_buffer_removal

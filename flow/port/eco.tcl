@@ -1,8 +1,70 @@
 # SLEW
-# No slew repair here. On the port routed at c443f37 two nets of the west
-# strip (from place4142 and place4635) read up to 330.3 ps at FF against
-# 320 ps, and the 5 buffers that repair_design put on them could not be routed
-# against the held wires: each scratch round left corner-spacing and
-# end-of-line markers beside net14987, and with the markers as blockages the
-# net could not reach its pins. The misses stay open at sign-off.
-set eco_slew_repair 0
+# The stage's slew repair runs. On the port routed at c443f37 two nets of the
+# west strip (from place4142, BUFx24 with 148 loads, and place4635, BUFx10
+# with 97) read up to 330.2 ps at FF against 320 ps. The 5 buffers that
+# repair_design put on them could not be routed against the held wires at
+# cb487c9 (markers as blockages kept net14987 from its pins); from ddd5032 a
+# blockage that a touched net cannot pass is dropped and its held nets are
+# routed again, which closed the top's 177 nets.
+
+# SPLIT LOADS
+# A net driven by the largest buffer whose loads read over 300 ps of slew on
+# the extraction is split: the half of its loads on the far side of their
+# median, along the net's longer side, moves to a second buffer of the same
+# master at their centre, fed from the driver's input. repair_design leaves
+# such a net alone: on the port routed at c443f37 net4142 (place4142, BUFx24,
+# 148 AND2 inputs within 8 x 23 um) read up to 330.2 ps at FF at 22 pins
+# after its repair, since the resizer rebuffers long wires and this one is
+# short. The 300 ps leave 20 ps below the limit of 320 ps.
+set split_limit 300.0
+set splits 0
+proc centre {loads axis} {
+  expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load $axis}]] / double([llength $loads])}
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match BUFx24_* [$master getName]]} continue
+  set loads {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [get_pins [$term getName /]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+    lappend loads [list {*}[lrange [$term getAvgXY] 1 2] $term]
+  }
+  if {$worst <= $split_limit || [llength $loads] < 4} continue
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  lassign [$inst getLocation] driver_x driver_y
+  set near [lrange $loads 0 [expr {$half - 1}]]
+  set far [lrange $loads $half end]
+  set origin [expr {$axis ? $driver_y : $driver_x}]
+  if {abs([centre $near $axis] - $origin) > abs([centre $far $axis] - $origin)} {
+    lassign [list $far $near] near far
+  }
+  set name split_$splits
+  set buffer [odb::dbInst_create $block $master $name]
+  set x [expr {int([centre $far 0])}]
+  set y [expr {int([centre $far 1])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  set input_net [[$inst findITerm A] getNet]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set term [lindex $load 2]
+    $term disconnect
+    $term connect $new_net
+  }
+  lappend eco_nets $net $new_net $input_net
+  utl::info FLW 63 "eco: [$net getName] ([llength $loads] loads, [format %.1f $worst] ps) split, [llength $far] loads onto $name"
+  incr splits
+}
