@@ -146,3 +146,22 @@ The routed top before its ECO, with the extraction that detailed routing writes 
 
 The port pins now arrive at 313 to 369 ps at SS on the extraction, against 490 to 519 ps on the second build's (its figures less half a period), and the registers at a mean of 692.5 ps against 874. The worst setup paths are port 7's tx outputs (-60.9 ps, ``port7_tx_data[147]``), and the worst hold is the scan input of the tx clamp enable of port 6 (``g_clamp_enable[2].u_tx_enable/open_q_reg/SI``, -85.4 ps): both come from the strip branches, whose flops the tree stage left 31 to 162 ps late, and which the ECO stage taps again. The ECO stage has not run on this top.
 
+
+Tree with far-sink leaves and strip headroom
+--------------------------------------------
+
+The tree stage of a19dc12 (``make route-cluster THREADS_cluster=8``, on the port's clock-tree views of f620db0 and its routed views of c443f37) changed two things against the run of cb487c9:
+
+- Far sinks. ``clkbuf_leaf_82_core_clk`` at 148.5 um had driven the credit clamp-enable flops of three ports at 45.6, 148.2 and 250.8 um, whose far six read 185.7 ps of clock slew at TT at sign-off. Every core_clk sink more than 40 um from its leaf now gets a BUFx8 from the leaf's feed, one for each group within 30 um. The stage made 2 such leaves for ``clknet_leaf_82_core_clk`` and one for ``clknet_leaf_29_core_clk`` (6 sinks up to 60.5 um away), beside 9 for ring_clk.
+- Strip taps. A tap now leaves room for two delay buffers. Branches 0 and 1 moved from ``clknet_1_1_0_core_clk`` with no delay buffer to ``clkbuf_trunk_0_1_net`` with 11 and to ``clknet_0_core_clk`` with 2; branches 2 and 3 kept ``clkbuf_trunk_0_0_net`` with 15 and 17.
+
+The tree stage's own figures for the branches do not hold. Inside the tapping loop the four branches read 5.2, 10.3, 2.1 and -7.2 ps from the registers' mean, and the same stage's database, read again with the tree's wire model (M5), puts their flops 8, 36, 105 and 155 ps behind the mean at SS. The chains themselves are as counted (branch 2: 15 stages from 326.6 to 698.1 ps, 24.8 ps each); the growth lies between the spine buffer and the strip flops, and its cause was not found. The ECO stage taps the branches again on the extraction.
+
+Global routing with one repair round: setup -187.4 ps and hold -172.0 ps before repair, -59.6 ps and +8.2 ps after. Detailed routing ended with 0 markers.
+
+ECO on the routed top
+^^^^^^^^^^^^^^^^^^^^^
+
+On the extraction the top read setup -26.7 ps and hold -14.4 ps, and 79 Vt swaps took setup to +3.5 ps. The trunk got 2 delay buffers (port pins 55.8 ps from their place). The branches were 78.1, 68.5, 140.1 and 185.2 ps late with 11, 2, 15 and 17 buffers, read before the trunk's buffers and counted with them (flow/cluster/eco.tcl at a19dc12), and lost 3, 2, 6 and 8.
+
+A first ECO on the port's views of its first slew repair (section Slew repair on the port with blockages of the ECO route record) put in 122 hold buffers and 55 slew buffers, routed 367 nets clean in 4 rounds (21 blockages at the end), and the flow's final report read setup +6.4 ps at SS and +180.1 ps at FF, hold +9.9 ps at SS and -7.4 ps at FF at the ports' acknowledgment inputs (TNS -142.8 ps). Its hold repair had met +5.4 ps on its own estimate: the ports' clock pins moved by 12.8 ps when the trunk's two new delay buffers were routed. That top was not signed off. From e6836f3 the top's ECO hook repairs hold once more with 15 ps after its clock changes.

@@ -197,6 +197,16 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers, routing check passes
      - 52,212 cells, 59.5%
      - Port clock tree and routing, run 4; ECO route against held wires
+   * - port
+     - 11 (the routing of run 10; ECO with slew repair and the split of ``net4142``, 13 nets routed in 4 blockage rounds; c443f37 to e6836f3)
+     - final and sign-off: SIGNOFF PASS
+     - +7.5 ps (sign-off, SS)
+     - 0
+     - +5.1 ps (FF)
+     - 0
+     - 0 router markers, routing check passes
+     - 52,218 cells, 59.5%
+     - Port sign-off, section Port sign-off passes; ECO route against held wires, section Slew repair on the port with blockages
    * - cluster
      - 9 (one repair round on the global routes, ECO with Vt swaps kept in place, per-chain strip stages and checker markers as blockages; cb487c9 to aa1c62c)
      - final; flow's final report only

@@ -120,3 +120,54 @@ The port of run 3 (runs record Port clock tree and routing; built at f620db0, fi
      - 7,241 um2, 356,360 um
 
 The misses that remain are the ones that the ECO stage would repair (port_eco). The drop pictures are drawn again from this run's voltage files (``make ir-maps``).
+
+
+Port sign-off passes
+--------------------
+
+``make signoff-port-built THREADS_port=7 SIGNOFF_CORES=6`` at e6836f3 (``signoff run signoff/port.toml -j 6``, signoff 1.6d) on the port routed at c443f37 and finished with the ECO of e6836f3 (split of ``net4142``, 5 slew buffers, 3 Vt swaps, 13 nets routed in 4 blockage rounds, runs record ECO route against held wires). The run took 1,584 s and 8.3 GB. Its figures are compared with ``runs/signoff.csv`` as recorded with ``--record`` on the run of 5029ba3 before it, which differed only in the slew of ``net4142``. The verdict::
+
+   SIGNOFF PASS port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 105 s
+   PASS  lvs          7 of 7 items passed, 162 s
+   PASS  crossings    6 of 6 items passed, 207 s
+   PASS  grid         7 of 7 items passed, 278 s
+   PASS  electrical   13 of 13 items passed, 389 s
+   PASS  parasitics   3 of 3 items passed, 391 s
+   PASS  slack        42 of 42 items passed, 394 s
+   PASS  corners      11 of 11 items passed, 394 s
+   PASS  bench        15 of 15 items passed, 848 s
+   PASS  power        4 of 4 items passed, 865 s
+   PASS  exceptions   3 of 3 items passed, 906 s
+   PASS  clocks       16 of 16 items passed, 906 s
+   PASS  constrained  19 of 19 items passed, 906 s
+   PASS  sdc          21 of 21 items passed, 908 s
+   PASS  macros       15 of 15 items passed, 917 s
+   PASS  ir           2 of 2 items passed, 993 s
+   PASS  coverage     4 of 4 items passed, 1108 s
+   PASS  routing      6 of 6 items passed, 1129 s
+   PASS  gatesim      22 of 22 items passed, 1291 s
+   PASS  drc          3 of 3 items passed, 1304 s
+   PASS  rtl          6 of 6 items passed, 1390 s
+   PASS  mutants      2 of 2 items passed, 1552 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+
+- Slack: func setup +7.5 ps at SS, +141.4 ps at TT, +200.8 ps at FF; hold +18.7 ps at SS, +8.8 ps at TT, +5.1 ps at FF; scan_shift setup +343.8 ps at SS and +592.3 ps at FF, hold as in func.
+- Electrical: worst slew 284.1 ps at SS (``_53842_/B``), 271.4 ps at FF (``_43524_/A``) against 320 ps; before the split 330.2 ps at FF at 22 pins of ``net4142``.
+- Clocks: clock-pin slew 58.0 ps at TT against 60 ps (``u_wheel_control.due[94]_reg/CLK``); port-register skew 33.6 ps at SS, 30.3 ps at TT, 28.1 ps at FF against 42.7 ps.
+- IR: VDD 0.27%, VSS 0.28% against 0.4%. DRC, LVS, routing and parasitics pass; mutants 86.7% of 30 and 80% of 20.
+- Utilization 59.5% with 52,218 cells (``placed_cells``), cell area 7,188.4 um2.
