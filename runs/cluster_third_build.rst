@@ -165,3 +165,48 @@ ECO on the routed top
 On the extraction the top read setup -26.7 ps and hold -14.4 ps, and 79 Vt swaps took setup to +3.5 ps. The trunk got 2 delay buffers (port pins 55.8 ps from their place). The branches were 78.1, 68.5, 140.1 and 185.2 ps late with 11, 2, 15 and 17 buffers, read before the trunk's buffers and counted with them (flow/cluster/eco.tcl at a19dc12), and lost 3, 2, 6 and 8.
 
 A first ECO on the port's views of its first slew repair (section Slew repair on the port with blockages of the ECO route record) put in 122 hold buffers and 55 slew buffers, routed 367 nets clean in 4 rounds (21 blockages at the end), and the flow's final report read setup +6.4 ps at SS and +180.1 ps at FF, hold +9.9 ps at SS and -7.4 ps at FF at the ports' acknowledgment inputs (TNS -142.8 ps). Its hold repair had met +5.4 ps on its own estimate: the ports' clock pins moved by 12.8 ps when the trunk's two new delay buffers were routed. That top was not signed off. From e6836f3 the top's ECO hook repairs hold once more with 15 ps after its clock changes.
+
+The ECO on the port's final views (``make final-cluster THREADS_cluster=8`` at e6836f3, with the port's views of e6836f3) repaired hold twice, first with 15 ps in the top's hook and then with 5 ps: 291 hold buffers (181 endpoints), 55 slew buffers, 1 setup buffer, the same trunk and strip changes, and 692 nets to route. Its ECO route did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - blockages
+     - released nets
+     - router markers
+     - checker markers
+   * - 1
+     - 0
+     - 0
+     - 13 (10 held nets released)
+     - not run
+   * - 2
+     - 0
+     - 10
+     - 0
+     - 29
+   * - 3
+     - 29
+     - 10
+     - 7 (5 held nets released)
+     - not run
+   * - 4
+     - 26
+     - 15
+     - 0
+     - 9
+   * - 5
+     - 35
+     - 15
+     - 4 (4 held nets released)
+     - not run
+   * - 6
+     - 31
+     - 19
+     - 0
+     - 7
+
+The stage failed after round 6 (FLW-0052) with 7 corner-spacing markers on M2 and M3 in three places of the spine, at 11.8 to 12.7 um by 448 to 452 um, at 22.7 to 23.5 um by 408 to 409 um and at 21.3 um by 396 um, between new nets and held ones (``net8207`` against ``_05793_``, ``_05797_`` and ``_05803_``, ``net8306`` against ``_01178_`` and ``_06905_``, ``net8477`` against ``_01331_``, ``net10307`` against ``net10390``). It took 6,460 s at 8 threads and 16.6 GB. The top of this build therefore has no final database from the port's final views. The last finished top is the first ECO above, which was made on the port's earlier views.
+
+Against the first ECO, the hold margin of 15 ps more than doubled the hold buffers (291 against 122) and the nets to route (692 against 367), in the crowded spine. The margin stands in for the trunk's new delay buffers, whose routed delay the stage cannot estimate; the cause is the rebalancing itself, which the ECO does because the top is routed on the routed port's views and finished on the final ones.

@@ -217,3 +217,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers, 0 checker markers after the ECO
      - 177 nets routed again by the ECO
      - ECO route against held wires, section The top with blockages
+   * - cluster
+     - 10 (far-sink leaves, strip taps with room for two delay buffers, ECO with the strip branches read before the trunk's buffers and a second hold repair of 15 ps; a19dc12 to e6836f3)
+     - ECO route failed after its sixth round (7 checker markers in the spine)
+     - +3.5 ps (ECO's estimate after Vt swaps, SS); -26.7 ps on the extraction before the ECO
+     - 0
+     - not measured (no final database)
+     - 0
+     - 0 router markers after detailed routing; 7 checker markers after the ECO route
+     - 692 nets routed again by the ECO
+     - Top, third build, section Tree with far-sink leaves and strip headroom

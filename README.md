@@ -8,26 +8,25 @@ The specification is `doc/plan.rst` (structure, pipeline, sizes, floorplan, budg
 
 ## Status
 
-The design is **not signed off**, and `make signoff` has not yet been run to its end from a clean checkout. The port's figures in the table below come from a sign-off run on the port of the fourth routing run (routed at c443f37, finished at 9cb4c52); the top's slack, slew, clock and routing figures come from a partial sign-off run on the top finished at aa1c62c, and its IR, utilization and flat-timing figures are still those of the second build (top at cea5053 to 8ed4c04). Every miss stands in `signoff/pending` with its figure and cause.
+The port **`rtx_port` is signed off**: `signoff run signoff/port.toml` gives SIGNOFF PASS on the port routed at c443f37 and finished with the ECO of e6836f3 (`make signoff-port-built`, runs record Port sign-off, section Port sign-off passes). The top `rtx_cluster` is **not signed off**, and `make signoff` has not yet been run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's figures in the table below name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
-- The port is now closed at its routing stage: its SRAM clock buffers go in before global routing, and repair runs in two rounds on the global routes, each closed by legalization (setup -1.7 ps and hold +15.0 ps on the global routes, against -52.0 and -10.4 ps after one round). Its ECO then needs only 3 Vt swaps (two for setup, one clock leaf for its clock-pin slew), which keep their wires, so nothing is routed again. Sign-off passes slack (+7.3 ps at SS, hold +5.1 ps at FF), clocks (58.0 ps at TT), routing, DRC, LVS and IR (VDD 0.27%, VSS 0.28%). Slew at FF (41 pins, worst 330.2 ps on two west-strip nets) stays open, and the record's setup figure differs from the one recorded at f620db0 (runs record Port clock tree and routing, run 4).
-- Because the port's ECO keeps its boundary, its final views match the routed views within 0.3 ps on every arc (`make check-views`).
-- An ECO that adds cells after detailed routing routes them against held wires in a scratch session. The router's checker finds corner-spacing and end-of-line markers against held wires that the scratch router does not report. Releasing the held nets did not converge. Turning the markers into routing blockages for the next round converged on the top (177 nets, 20 blockages, clean in the third round), but on the port it left a new buffer net unable to reach its pins, so the port's ECO repairs no slew (runs record ECO route against held wires).
-- The top's trunk has repeaters and a rule of wide wires, strip branches get their own chains, its nets into the ports are held to 320 ps of slew, and hold is repaired on the routed port's views. Its ECO measures each strip chain's own stage delay on the routes. Finished from that ECO it passes setup in every mode, misses hold by 1.6 ps at one strip flop and port-register skew by 2.7 ps, and carries one routing marker group (runs record ECO route against held wires, section The top with blockages). Its whole sign-off run has not been made.
-- Flat timing applies each level's own constraints to its instances (runs record Flat timing of the second build), and `make handoff` builds the integration views, held to the layout by three checks (timing model, UPF, LEF abstract).
+- The port is closed at its routing stage: its SRAM clock buffers go in before global routing, and repair runs in two rounds on the global routes, each closed by legalization. Its ECO swaps 3 cells in Vt, splits the one short, heavily loaded net that its slew repair cannot reach (`net4142`, 148 loads behind a BUFx24, 330.2 ps at FF) and adds 5 slew buffers; the 13 nets are routed against held wires in 4 rounds, with the router checker's markers as blockages (runs record ECO route against held wires). Sign-off passes every check: setup +7.5 ps at SS, hold +5.1 ps at FF, slew 284.1 ps worst, clock-pin slew 58.0 ps at TT, IR VDD 0.27% and VSS 0.28%.
+- The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 20.0 ps against its routed views, so the top's ECO and finish read the port's final views; `make check-views` fails unless the top's ECO ran on them.
+- The top's tree gives far core_clk sinks a leaf of their own and taps each strip branch with room for two delay buffers; its ECO reads the strip branches before it adds the trunk's delay buffers and repairs hold once more with 15 ps after its clock changes (runs record Top, third build, section Tree with far-sink leaves and strip headroom).
+- The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (`doc/integration.rst`, views).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency`, `.ci/run` in a clean clone at 2098e17 with an empty HOME (12 of 12, 1,174 s beside a routing run) |
 | slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run |
 | line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster`, same run |
-| port setup slack, extracted, func | no negative slack | SS +7.3 ps, FF +194.0 ps | `make signoff-port-built SIGNOFF_CORES=6` (`signoff run signoff/port.toml -j 6`) on the port routed at c443f37 and finished at 9cb4c52: SIGNOFF FAIL with 26 checks passed, electrical open, clocks failed only on its pending row (removed after the run), record failed on the setup figure recorded at f620db0 |
-| port hold slack, extracted, func | no negative slack | SS +18.7 ps, FF +5.1 ps | same run |
-| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass; clock-pin slew 58.0 ps at TT (`make clock-slew-port` agrees) | same run |
-| port slew | 320 ps | 41 pins over at FF, worst 330.2 ps at `_52939_/A` | same run |
-| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing and DRC pass, LVS pass, IR VDD 0.27%, VSS 0.28% | same run |
+| port setup slack, extracted, func | no negative slack | SS +7.5 ps, TT +141.4 ps, FF +200.8 ps | `make signoff-port-built THREADS_port=7 SIGNOFF_CORES=6` at e6836f3 (`signoff run signoff/port.toml -j 6`) on the port routed at c443f37 and finished with the ECO of e6836f3: **SIGNOFF PASS port**, 29 checks passed |
+| port hold slack, extracted, func | no negative slack | SS +18.7 ps, TT +8.8 ps, FF +5.1 ps | same run |
+| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 33.6 ps at SS, 28.1 ps at FF; clock-pin slew 58.0 ps at TT (`make clock-slew-port` agrees) | same run |
+| port slew | 320 ps | worst 284.1 ps at SS, 271.4 ps at FF | same run |
+| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.27%, VSS 0.28% | same run |
 | top setup slack, extracted, port views | no negative slack | passes in every mode and corner | `signoff run signoff/cluster.toml -j 8 --only slack,electrical,clocks,routing` on the top routed at cb487c9 and finished at aa1c62c, with the port's views of 9cb4c52 |
 | top hold slack, extracted, port views | no negative slack | -1.6 ps at FF at 1 endpoint (strip branch 1 to 2, SI), every mode | same run |
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 45.4 ps at SS and 49.4 ps at TT (strip flops); clock-pin slew 185.7 ps at TT at 6 of 1,885 pins (ring_clk) | same run |
@@ -35,9 +34,9 @@ Where the build stands, each point with its record in `runs/`:
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
 | top routing and LVS | no marker; traced | routing: 4 markers on M4 at one place; LVS not run on this top (second build: pass) | same run |
 | flat timing, both levels | no negative slack | func at SS setup -210.4 ps (port input slew), hold +17.2 ps; at FF setup +80.7 ps, hold -8.3 ps; scan_shift passes | `scripts/flat_timing.sh` at 7749fae, each level's constraints on its instances, on the second build's final netlists and SPEFs |
-| port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,212 standard cells | `make metrics-port` on the port finished at 69c7ddd (the ECO of 9cb4c52 adds one Vt swap) |
+| port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,218 standard cells (not met; `signoff/pending`, port_utilization) | `make metrics-port` on the same port |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
-| SLVT share of cells | at most 28% per level | port 7.9% (69c7ddd), top 0% on the second build (LVT and RVT only) | same runs |
+| SLVT share of cells | at most 28% per level | port 7.95% (`make metrics-port` on the port finished at e6836f3), top 0% on the second build (LVT and RVT only) | same runs |
 | clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on this top |
 | scan shift through every chain | pass | pass on the final netlists of both levels, and the faulty copies fail | `make scan-shift-port scan-shift-cluster scan-shift-fails` |
 | no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists, and the open-clamp copy fails | `make fourstate-netlist-power-off` on this build |
