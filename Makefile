@@ -125,7 +125,7 @@ $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/cts.stamp | $(FLOW)/$(1)/3_place.odb
 
 $(FLOW)/$(1)/route.stamp: level = $(1)
 $(FLOW)/$(1)/route.stamp: FORCE $(FLOW)/$(1)/cts.stamp $(ROUTE_STAMPS_$(1))
-	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(wildcard flow/$(1)/route.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp $(ROUTE_STAMPS_$(1)))
+	$$(call stamp,flow/lib/route.tcl flow/lib/detail_route.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/trunk.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/cts.stamp $(ROUTE_STAMPS_$(1)))
 
 $(FLOW)/$(1)/5_route.odb: level = $(1)
 $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb $(ROUTE_VIEWS_$(1))
@@ -134,7 +134,7 @@ $(FLOW)/$(1)/5_route.odb: $(FLOW)/$(1)/route.stamp | $(FLOW)/$(1)/4_cts.odb $(RO
 
 $(FLOW)/$(1)/eco.stamp: level = $(1)
 $(FLOW)/$(1)/eco.stamp: FORCE $(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1))
-	$$(call stamp,flow/lib/eco.tcl flow/lib/eco_vt.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_vt.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
+	$$(call stamp,flow/lib/eco.tcl flow/lib/eco_vt.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_vt.tcl flow/$(1)/trunk.tcl) $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/route.stamp $(ECO_STAMPS_$(1)))
 
 $(FLOW)/$(1)/5_eco_open.odb: level = $(1)
 $(FLOW)/$(1)/5_eco_open.odb: $(FLOW)/$(1)/eco.stamp | $(FLOW)/$(1)/5_route.odb $(ECO_VIEWS_$(1))

@@ -487,7 +487,7 @@ Both levels repair on their extracted routes after detailed routing and route ag
 
 At the top the stage first brings the clock back into balance on the routed views, which the tree stage could not read (``flow/cluster/eco.tcl``).
 
-- The port pins are balanced against the registers again with the insertion of the routed views. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early).
+- The port pins are balanced against the registers again with the insertion of the views that the stage reads, first by the routing stage on the routed views before global routing (``flow/cluster/route.tcl``), so that detailed routing routes the delay buffers, and again by the ECO on the final views (``flow/cluster/trunk.tcl`` serves both). On the top of a19dc12 the ECO found the port pins 55.8 ps from their place and put 2 delay buffers at the trunk's root; their routed wires moved the ports' clock pins by 12.8 ps after its hold repair. When the ECO still adds trunk buffers, it repairs hold once more with 15 ps. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early).
 - Each strip branch is tapped again on the extraction, against the registers' mean. A branch less than one stage of its chain from the mean keeps its chain. An early branch gets more delay buffers, spread along the branch from its spine buffer toward the strip so that the legalizer never stacks them on one site. A late branch loses as many buffers as its error spans stages of its own chain on the routes, rounded to the nearest stage, and one whose chain is empty and is still late is reported. The stage is measured on the chain itself, because on the third build branches 2 and 3 were 201 and 249 ps late with 15 and 17 buffers, while one stage of the trunk's delay chain read 24.4 ps.
 - The branches' arrivals are read before the trunk's delay buffers go in, and those buffers count at the stage delay of the tree's chain for every branch below them. Read after them, each new buffer's net has no extracted wire, and on the third build the branches tapped from the trunk came out 22 ps later after the ECO's routing than the stage had counted (two trunk buffers); truncating the change to whole stages left branch 3 another stage late.
 
