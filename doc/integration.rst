@@ -334,7 +334,7 @@ Estimates
 Open items
 ----------
 
-The design is not signed off, and each miss is listed in ``signoff/pending`` with its figure and cause. The port rows come from ``signoff run signoff/port.toml -j 6`` on the port routed at c443f37 and finished at 9cb4c52 (runs record Port clock tree and routing, run 4). The top's slack, clock and routing rows come from ``signoff run signoff/cluster.toml -j 8 --only slack,electrical,clocks,routing`` on the top routed at cb487c9 and finished at aa1c62c. Its other rows come from the second build's run on the top built at cea5053 to 8ed4c04 (runs record Top sign-off, first whole run, section Second build). The ``drc`` check of the top has not been run.
+The port is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PASS on the port routed at c443f37 and finished with the ECO of e6836f3 (runs record Port sign-off, section Port sign-off passes). The top is not, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
 
 .. list-table::
    :header-rows: 1
@@ -342,24 +342,18 @@ The design is not signed off, and each miss is listed in ``signoff/pending`` wit
    * - row
      - figure
    * - ``make_signoff_clean``
-     - ``make signoff`` has not run to its end from a clean checkout. Its plan is still above 6 hours, and the port's detailed routing alone took 2 hours in the last build.
-   * - ``port:electrical``
-     - 41 pins over the 320 ps slew limit at FF, worst 330.2 ps, on two nets of the port's west strip
-   * - ``port:record``
-     - The record's setup figure (+7.3 ps) differs from the one recorded at f620db0, and is recorded again once the port passes.
+     - ``make signoff`` has not run to its end from a clean checkout. The port's detailed routing alone took 2 hours in the last build.
+   * - ``cluster_eco_route``
+     - The top's ECO on the port's final views (692 nets) left 7 checker markers in the spine after its sixth round, so the top has no final database on those views.
+   * - ``cluster:slack``
+     - Setup passes in every mode and corner (+6.4 ps at SS); hold misses by 7.4 ps at FF at 62 of the ports' acknowledgment inputs.
+   * - ``cluster:macros``
+     - The top of the second build was laid out with an earlier LEF of the port. The later builds are laid out on the frozen LEF and have not reached a whole sign-off run.
+   * - ``flat_timing``
+     - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers (``scripts/flat_timing.sh`` on the top above)
+   * - ``handoff_timing_model``
+     - With the early libraries the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges; from 173b923 they are written with the top's clock-pin slew.
    * - ``port_utilization``
      - 59.5% of the port's core against the plan's 54%
-   * - ``cluster:slack``
-     - On the top finished at aa1c62c, setup passes in every mode and corner, and hold misses by 1.6 ps at FF at one strip flop (SI from strip branch 1 to branch 2).
-   * - ``cluster:clocks``, ``clock_slew_cluster``
-     - On that top, port register skew is 45.4 ps at SS and 49.4 ps at TT at the strip flops (limit 42.7 ps), and clock-pin slew is 185.7 ps at TT at 6 of 1,885 pins (``ring_clk``). The project check last ran on the second build (14 pins over, worst 371.2 ps at ``u_port0/ring_clk``).
-   * - ``cluster:routing``
-     - On that top, 4 end-of-line markers on M4 at one place, between two nets that the ECO did not route again
-   * - ``cluster:macros``
-     - The top of the second build was laid out with an earlier LEF of the port. The later builds are laid out on the frozen LEF and have not reached sign-off.
-   * - ``flat_timing``
-     - setup -210.4 ps at SS, hold -8.3 ps at FF, scan shift passes (``scripts/flat_timing.sh`` at 7749fae), from slews at the ports' input pins that the views do not limit
-   * - ``handoff_timing_model``
-     - The timing model of the top differs from the flat layout by more than 10 ps at 3,035 of 3,060 boundary ports. Output hold cannot be read from it.
    * - ``cluster_mutants``
      - Not run in CI. A separate run (``--only mutants``) gave 27 of 30 and 18 of 20.

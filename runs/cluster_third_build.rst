@@ -210,3 +210,16 @@ The ECO on the port's final views (``make final-cluster THREADS_cluster=8`` at e
 The stage failed after round 6 (FLW-0052) with 7 corner-spacing markers on M2 and M3 in three places of the spine, at 11.8 to 12.7 um by 448 to 452 um, at 22.7 to 23.5 um by 408 to 409 um and at 21.3 um by 396 um, between new nets and held ones (``net8207`` against ``_05793_``, ``_05797_`` and ``_05803_``, ``net8306`` against ``_01178_`` and ``_06905_``, ``net8477`` against ``_01331_``, ``net10307`` against ``net10390``). It took 6,460 s at 8 threads and 16.6 GB. The top of this build therefore has no final database from the port's final views. The last finished top is the first ECO above, which was made on the port's earlier views.
 
 Against the first ECO, the hold margin of 15 ps more than doubled the hold buffers (291 against 122) and the nets to route (692 against 367), in the crowded spine. The margin stands in for the trunk's new delay buffers, whose routed delay the stage cannot estimate; the cause is the rebalancing itself, which the ECO does because the top is routed on the routed port's views and finished on the final ones.
+
+The top finished from the first ECO (on the port's views of 5029ba3) was read by sign-off on the port's final views of e6836f3 (``signoff run signoff/cluster.toml -j 10 --only clocks,electrical,routing,slack --out build/signoff/cluster-interim`` at 6490765, 551 s):
+
+- clocks: every item passes; clock-pin slew 48.2 ps at TT (185.7 ps on the top of aa1c62c, at the credit clamp-enable flops that now have leaves of their own), port-register skew within 42.7 ps at every corner (45.4 ps at SS and 49.4 ps at TT before, at the flops of strip branch 3). The check failed only on its pending row.
+- routing: every item passes; the 4 end-of-line markers of aa1c62c are gone. The check failed only on its pending row.
+- electrical: passes.
+- slack: setup passes in every mode and corner (+6.4 ps at SS, +120.0 ps at TT, +180.1 ps at FF); hold passes at SS (+9.9 ps) and TT (+7.7 ps) and misses at FF by 7.4 ps at 62 endpoints (TNS -142.8 ps), the ports' acknowledgment inputs (``port0_ack_cumulative[4]`` to ``u_port0/ack_cumulative[4]``).
+
+This top is not a sign-off candidate, since its ECO read earlier port views than its finish. It shows that the tree's far-sink leaves and the strip taps close the clock items, and that the hold left at FF lies behind the ECO's trunk buffers. From fd3dc85 the routing stage balances the trunk before global routing: on the tree of a19dc12 it finds the port pins 52.6 ps from their place and puts in the same 2 delay buffers (the global routing after it has not yet been compared).
+
+Flat timing of that top with the final port (``scripts/flat_timing.sh`` on the final netlists and SPEFs, at 6490765): func at SS setup -57.9 ps (TNS -581.3 ps), hold +9.9 ps. The worst path runs from the top's ``ring_rst_sync_reg`` through its reset gating (``_14063_``, OA21) into ``u_port7/core_rst_sync_n_reg/RESETN`` within the 853.3 ps bound between the clocks, over nets of up to 232 ps of slew. The top, timed on the port's views, sees that bound against the view's setup arc at ``core_rst_n``, which includes the port's clock insertion (flow/lib/abstract.tcl, section RESET VIEWS), so it does not repair these nets.
+
+``make clock-slew-cluster`` on the same top (at 6490765) passes: the top's mode SDCs limit clock-path slew to 320 ps, which every clock tree pin meets at every corner (worst 296.8 ps at ``clkbuf_strip_1/A`` at TT, on the wire across the port column); the worst clock pin of a register or block reads 108.9 ps at TT, a port's ``ring_clk`` pin.

@@ -15,6 +15,8 @@ Where the build stands, each point with its record in `runs/`:
 - The port is closed at its routing stage: its SRAM clock buffers go in before global routing, and repair runs in two rounds on the global routes, each closed by legalization. Its ECO swaps 3 cells in Vt, splits the one short, heavily loaded net that its slew repair cannot reach (`net4142`, 148 loads behind a BUFx24, 330.2 ps at FF) and adds 5 slew buffers; the 13 nets are routed against held wires in 4 rounds, with the router checker's markers as blockages (runs record ECO route against held wires). Sign-off passes every check: setup +7.5 ps at SS, hold +5.1 ps at FF, slew 284.1 ps worst, clock-pin slew 58.0 ps at TT, IR VDD 0.27% and VSS 0.28%.
 - The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 20.0 ps against its routed views, so the top's ECO and finish read the port's final views; `make check-views` fails unless the top's ECO ran on them.
 - The top's tree gives far core_clk sinks a leaf of their own and taps each strip branch with room for two delay buffers; its ECO reads the strip branches before it adds the trunk's delay buffers and repairs hold once more with 15 ps after its clock changes (runs record Top, third build, section Tree with far-sink leaves and strip headroom).
+- Routed with that tree (a19dc12), the top's first ECO, made on the port's views before its net split, finished with clocks, routing, electrical and setup passing at sign-off and hold at FF 7.4 ps short at 62 of the ports' acknowledgment inputs, behind the two delay buffers that the ECO put at the trunk's root. Its second ECO, on the port's final views with a second hold repair of 15 ps, had 692 nets to route and left 7 checker markers in the spine after its sixth round, so the top has no final database on the port's final views. From fd3dc85 the routing stage balances the trunk before global routing instead (runs record Top, third build).
+- Flat timing of both levels on that top fails at SS by 57.9 ps on the ring reset's path into the ports' core reset synchronizers, which the top timed on the port's views does not see (runs record Top, third build).
 - The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (`doc/integration.rst`, views).
 
 | target | limit | measured | run |
@@ -27,12 +29,12 @@ Where the build stands, each point with its record in `runs/`:
 | port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 33.6 ps at SS, 28.1 ps at FF; clock-pin slew 58.0 ps at TT (`make clock-slew-port` agrees) | same run |
 | port slew | 320 ps | worst 284.1 ps at SS, 271.4 ps at FF | same run |
 | port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.27%, VSS 0.28% | same run |
-| top setup slack, extracted, port views | no negative slack | passes in every mode and corner | `signoff run signoff/cluster.toml -j 8 --only slack,electrical,clocks,routing` on the top routed at cb487c9 and finished at aa1c62c, with the port's views of 9cb4c52 |
-| top hold slack, extracted, port views | no negative slack | -1.6 ps at FF at 1 endpoint (strip branch 1 to 2, SI), every mode | same run |
-| top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 45.4 ps at SS and 49.4 ps at TT (strip flops); clock-pin slew 185.7 ps at TT at 6 of 1,885 pins (ring_clk) | same run |
+| top setup slack, extracted, port views | no negative slack | passes in every mode and corner (SS +6.4 ps, TT +120.0 ps, FF +180.1 ps) | `signoff run signoff/cluster.toml -j 10 --only clocks,electrical,routing,slack` at 6490765 on the top routed at a19dc12 and finished from its first ECO (made on the port's views of 5029ba3), timed on the port's final views of e6836f3; not a sign-off candidate, since its ECO read earlier views than its finish |
+| top hold slack, extracted, port views | no negative slack | SS +9.9 ps, TT +7.7 ps; FF -7.4 ps at 62 endpoints (the ports' acknowledgment inputs), every mode | same run |
+| top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass at every corner; clock-pin slew 48.2 ps at TT | same run |
 | top static IR drop at peak | 2.0% | VDD 1.43%, VDDS 1.75%, VSS 1.38% | `signoff run signoff/cluster.toml --only ir` on the second build's top after the port's run |
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
-| top routing and LVS | no marker; traced | routing: 4 markers on M4 at one place; LVS not run on this top (second build: pass) | same run |
+| top routing and LVS | no marker; traced | routing passes; LVS not run on this top (second build: pass) | same run |
 | flat timing, both levels | no negative slack | func at SS setup -210.4 ps (port input slew), hold +17.2 ps; at FF setup +80.7 ps, hold -8.3 ps; scan_shift passes | `scripts/flat_timing.sh` at 7749fae, each level's constraints on its instances, on the second build's final netlists and SPEFs |
 | port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,218 standard cells (not met; `signoff/pending`, port_utilization) | `make metrics-port` on the same port |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
