@@ -17,3 +17,6 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 source flow/cluster/trunk.tcl
 balance_trunk [register_mean] route
+# The estimate again, so that no net that the buffers changed is left marked
+# invalid for the repair on global routes (EST-0104).
+estimate_parasitics -placement
