@@ -350,7 +350,7 @@ The port is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PAS
    * - ``cluster:macros``
      - The top of the second build was laid out with an earlier LEF of the port. The later builds are laid out on the frozen LEF and have not reached a whole sign-off run.
    * - ``flat_timing``
-     - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers (``scripts/flat_timing.sh`` on the top above)
+     - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers, hold -17.1 ps at FF (``scripts/flat_timing.sh`` on the top above)
    * - ``handoff_timing_model``
      - With the early libraries the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges; from 173b923 they are written with the top's clock-pin slew.
    * - ``port_utilization``

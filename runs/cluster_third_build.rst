@@ -220,6 +220,6 @@ The top finished from the first ECO (on the port's views of 5029ba3) was read by
 
 This top is not a sign-off candidate, since its ECO read earlier port views than its finish. It shows that the tree's far-sink leaves and the strip taps close the clock items, and that the hold left at FF lies behind the ECO's trunk buffers. From fd3dc85 the routing stage balances the trunk before global routing: on the tree of a19dc12 it finds the port pins 52.6 ps from their place and puts in the same 2 delay buffers (the global routing after it has not yet been compared).
 
-Flat timing of that top with the final port (``scripts/flat_timing.sh`` on the final netlists and SPEFs, at 6490765): func at SS setup -57.9 ps (TNS -581.3 ps), hold +9.9 ps. The worst path runs from the top's ``ring_rst_sync_reg`` through its reset gating (``_14063_``, OA21) into ``u_port7/core_rst_sync_n_reg/RESETN`` within the 853.3 ps bound between the clocks, over nets of up to 232 ps of slew. The top, timed on the port's views, sees that bound against the view's setup arc at ``core_rst_n``, which includes the port's clock insertion (flow/lib/abstract.tcl, section RESET VIEWS), so it does not repair these nets.
+Flat timing of that top with the final port (``scripts/flat_timing.sh`` on the final netlists and SPEFs, at 6490765): func at SS setup -57.9 ps (TNS -581.3 ps), hold +9.9 ps. The worst path runs from the top's ``ring_rst_sync_reg`` through its reset gating (``_14063_``, OA21) into ``u_port7/core_rst_sync_n_reg/RESETN`` within the 853.3 ps bound between the clocks, over nets of up to 232 ps of slew. The top, timed on the port's views, sees that bound against the view's setup arc at ``core_rst_n``, which includes the port's clock insertion (flow/lib/abstract.tcl, section RESET VIEWS), so it does not repair these nets. The next setup misses run from ``south_data`` registers into ``u_port7`` ingress flops, up to -25.6 ps, where the top on the views reads at least +6.4 ps. func_vdds_off reads the same; at FF setup is +178.7 ps and hold -17.1 ps (TNS -1,581.9 ps).
 
 ``make clock-slew-cluster`` on the same top (at 6490765) passes: the top's mode SDCs limit clock-path slew to 320 ps, which every clock tree pin meets at every corner (worst 296.8 ps at ``clkbuf_strip_1/A`` at TT, on the wire across the port column); the worst clock pin of a register or block reads 108.9 ps at TT, a port's ``ring_clk`` pin.

@@ -35,7 +35,7 @@ Where the build stands, each point with its record in `runs/`:
 | top static IR drop at peak | 2.0% | VDD 1.43%, VDDS 1.75%, VSS 1.38% | `signoff run signoff/cluster.toml --only ir` on the second build's top after the port's run |
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
 | top routing and LVS | no marker; traced | routing passes; LVS not run on this top (second build: pass) | same run |
-| flat timing, both levels | no negative slack | func at SS setup -210.4 ps (port input slew), hold +17.2 ps; at FF setup +80.7 ps, hold -8.3 ps; scan_shift passes | `scripts/flat_timing.sh` at 7749fae, each level's constraints on its instances, on the second build's final netlists and SPEFs |
+| flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
 | port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,218 standard cells (not met; `signoff/pending`, port_utilization) | `make metrics-port` on the same port |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
 | SLVT share of cells | at most 28% per level | port 7.95% (`make metrics-port` on the port finished at e6836f3), top 0% on the second build (LVT and RVT only) | same runs |
