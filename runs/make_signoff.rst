@@ -31,7 +31,7 @@ The ECO stage of 7ff95ed stops with RSZ-0074 on the routed port (runs record Por
 Plan of the hierarchical run
 ----------------------------
 
-From 388be43 ``make signoff`` builds both levels in one make with two jobs: the port's stages at 8 threads, the top's at 4 and the port's sign-off run at 3. The top starts on the port's frozen LEF and clock-tree views, routes on the routed views, runs its ECO beside the port's and finishes on the final views. Every stage adds its start, end, threads and peak memory to ``build/timeline.txt`` (``scripts/timed``). The plan below takes each stage's time from the runs of this round, 6 to 8 threads, and the memory from the same runs. It has not been run from a clean checkout yet.
+From b7e108a ``make signoff`` builds both levels in one make with two jobs, and each stage takes ``THREADS_LEVEL_STAGE`` threads where that is set: the port's stages 7, its detailed routing 11 (the top's lane then waits for the routed views), the top's stages 7 and the port's sign-off run 6. The top's sign-off run takes 11 cores with the light checks beside it at 4 threads; flat timing, the IR pictures and totals and the hand-off follow it. Every stage adds its start, end, threads and peak memory to ``build/timeline.txt`` (``scripts/timed``). The times below are those of the stage-by-stage runs of this round (``build/timeline.txt`` of the sessions that made them), scaled to the planned threads where a run used fewer; the plan has not been run from a clean checkout yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,70 +39,94 @@ From 388be43 ``make signoff`` builds both levels in one make with two jobs: the 
    * - step
      - lane
      - starts after
+     - threads
      - time
      - peak memory
    * - port synthesis to clock tree, views_cts
      - port
      - start
-     - about 25 min (synthesis 1.6, placement 9.4, tree 4.6, views 1.5)
+     - 7
+     - about 25 min
      - under 3 GB
-   * - top floor plan, placement, tree
+   * - top synthesis, floor plan, placement, tree
      - top
      - views_cts
-     - about 17 min (5, 2, 10)
+     - 7
+     - about 15 min (tree 9 to 10 min)
      - 2.3 GB
-   * - port global and detailed routing, views_route
+   * - port global routing and its two repair rounds
      - port
      - port tree
-     - 30 min and 105 to 140 min
+     - 7
+     - about 13 min
+     - 2.5 GB
+   * - port detailed routing, views_route
+     - port
+     - port global routing
+     - 11
+     - about 110 min (7,173 s at 10 threads)
      - 20 GB
-   * - top global and detailed routing
+   * - top global routing with trunk balance and one repair round
      - top
      - views_route
-     - 14 min and about 60 min
-     - 10 GB (estimate)
-   * - port ECO
-     - port
-     - port routing
-     - about 130 min (see below)
-     - 20 GB
-   * - top ECO
+     - 7
+     - 18 to 30 min
+     - 2.3 GB
+   * - top detailed routing
      - top
-     - top routing
-     - about as long as its detailed routing
-     - 10 GB (estimate)
-   * - port finish, GDS, reports, final views
+     - top global routing
+     - 7
+     - about 50 min (2,884 s at 8 threads)
+     - 18.6 GB
+   * - port ECO and ECO route
+     - port
+     - views_route
+     - 7
+     - about 50 min (ECO 4 min, 4 blockage rounds 2,727 s)
+     - 8.2 GB
+   * - port finish, reports, final views
      - port
      - port ECO
-     - about 30 min
-     - under 8 GB
+     - 7
+     - about 8 min
+     - 1 GB
    * - port sign-off
      - port
      - final views
-     - about 55 min at 4 threads
-     - not recorded
-   * - top finish, GDS, reports
+     - 6
+     - about 27 min (1,584 s)
+     - 8.3 GB
+   * - top ECO and ECO route
      - top
-     - top ECO and final views
-     - about 40 min
-     - not recorded
-   * - top sign-off
+     - top routing and final port views
+     - 7
+     - 40 to 80 min (2,245 s with 177 nets; 4 rounds with 367 nets; 6,460 s and no convergence with 692 nets)
+     - 12 to 17 GB
+   * - top finish and reports
+     - top
+     - top ECO
+     - 7
+     - about 3 min
+     - 1 GB
+   * - top sign-off, with the light checks beside it
      - after both
      - port sign-off
-     - about 67 min, bound by its mutants
+     - 11 and 4
+     - about 60 min (its mutants took 67 min at 8 cores)
      - not recorded
-   * - own checks and hand-off
+   * - flat timing, IR pictures and totals, hand-off and its checks
      - after both
      - top sign-off
-     - about 40 min (flat timing 30 min, 5.7 GB)
+     - 2 to 4
+     - about 45 min (flat timing about 25 min, hand-off about 15 min)
      - 5.7 GB
 
-The critical path is the port's chain and then the top's sign-off: about 25 + 170 + 130 + 30 + 55 + 67 + 40 minutes, or 8.5 hours, against the five hours asked for. Two stages make most of it, and both are the next work:
+The critical path runs through the port's routing and the top's chain: 25 + 13 + 110 (port to its routed views) + 25 + 50 (top routing) + 60 (top ECO) + 3 + 60 (top sign-off) + 45 minutes, about 6 h 30 min, against the five to six hours asked for. The port's lane after its routed views (about 85 minutes) runs beside the top's routing and so stays off the critical path. Three stages decide it:
 
-- The ECO stage's detailed route passes over the whole block however few nets change. On the port, 94 changed cells and 187 rerouted nets took the router's first pass 27 minutes and its second over 30, as long as the first full route (30 and 45 minutes). Routing only the touched nets, with the other nets' wires held, or closing the port at global routing so that its ECO changes only Vt, would take it to minutes.
-- The port's detailed route itself, 105 minutes alone.
+- The top's ECO route. With the trunk balanced by the routing stage (fd3dc85) the ECO should touch about as many nets as in the run of aa1c62c (177 nets, 37 minutes), which takes the path to about 6 h.
+- The port's detailed routing, about 110 minutes, which nothing shortens without a lower density.
+- The top's sign-off, bound by its draw of mutants.
 
-Peak memory of the overlapping steps stays under 44 GB in this plan: the port's routing or ECO (20 GB) beside the top's routing or ECO and a sign-off run.
+Peak memory of the overlapping steps stays under 44 GB: the top's detailed routing (18.6 GB) beside the port's ECO route (8.2 GB) or sign-off run (8.3 GB).
 
-Memory met its limit once in this round. A pin-access probe on the routed port (an openroad session of 31.7 GB, started by hand beside the runs) ran with the port's ECO (19 GB) and the top's detailed route (18 GB), and the kernel killed the top's route 48 minutes into its second pass (exit 137), then the probe. The top's detailed route was started again on its saved global routes. A step that is not in the plan must not run beside the two routing lanes. A second stop came from an edit: ``scripts/timed`` was changed while it wrapped the top's tree stage, bash read the changed file at its old offset and stopped, and make deleted the stage's database. Scripts that a running stage executes are not edited.
-
+Memory met its limit once in an earlier round. A pin-access probe on the routed port (an openroad session of 31.7 GB, started by hand beside the runs) ran with the port's ECO (19 GB) and the top's detailed route (18 GB), and the kernel killed the top's route 48 minutes into its second pass (exit 137), then the probe. A step that is not in the plan must not run beside the two routing lanes. A second stop came from an edit: ``scripts/timed`` was changed while it wrapped the top's tree stage, bash read the changed file at its old offset and stopped, and make deleted the stage's database. Scripts that a running stage executes are not edited.
