@@ -443,7 +443,7 @@ The top is laid out while the port is still being routed, so each stage of the t
 
 The LEF is written once, from the port's floor plan (``make lef-port``, ``flow/lib/block_lef.tcl``), whose outline, pins and supply straps never change later. Every obstruction is widened to the die outline, and every routing layer up to M6 must have one, so no cell or wire that the port adds later can reach outside the abstract. Every views folder holds this LEF.
 
-Liberty is written three times, at SS, TT and FF, one corner a session (``flow/lib/abstract.tcl``), because with several corners loaded the fast view would get the slow clock-to-output and hide hold misses at the top.
+Liberty is written three times, at SS, TT and FF, one corner a session (``flow/lib/abstract.tcl``), because with several corners loaded the fast view would get the slow clock-to-output and hide hold misses at the top. Each view is written with the slew that the top gives the ports' clock pins at its corner (32, 23 and 19 ps on ``core_clk``, 108, 91 and 84 ps on ``ring_clk``, from 173b923), since with ideal clock edges the top's model read up to 13.4 ps early at SS at its tx and ring outputs.
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +459,11 @@ Liberty is written three times, at SS, TT and FF, one corner a session (``flow/l
    * - ``views_route``
      - ``5_route.odb``
      - the SPEF that detailed routing writes
-     - routing and ECO stage, whose hold repair needs routed views
+     - routing stage, whose trunk balance and hold repair need routed views
    * - ``views``
      - ``final.odb``
      - its extraction
-     - finish, sign-off and hand-off
+     - ECO, finish, sign-off and hand-off
 
 The clock-tree views are good for placement and for the tree's structure, but not for hold. Between the clock-tree and routed views of the second build's port, arcs moved by up to 206.4 ps at SS (hold at ``in_data[168]``), and core_clk's insertion (minimum and maximum rise) went from 289 and 432 ps to 245 and 356 ps (runs record Port views by stage). The top's routing and its hold repair read the routed views. Its ECO and finish read the final views, since the port's ECO adds slew buffers in the west strip: on the port routed at c443f37 its 5 buffers moved the ``ack_valid`` and ``tx_credit`` arcs by up to 19.9 ps at SS against the routed views (``make check-views``), while an ECO of Vt swaps only had moved no arc by more than 0.3 ps. ``make check-views`` fails unless the stamp of the top's ECO holds the stamp of the present final views, and reports, pin group by pin group, how far the routed views lay from the final ones. It rejects a stamp of other views and a test view with one setup arc moved by 20 ps.
 

@@ -69,7 +69,7 @@ So the clock-tree views are good for placement and the tree's structure, but not
 The check of the final views
 ----------------------------
 
-``make check-views`` compares the final views with the routed views that the top's ECO read, arc by arc, and fails beyond 5 ps. It rejects ``tests/cases/views_setup_moved.lib``, whose one setup arc lies 20 ps from ``tests/cases/views_used.lib``. It has not yet run on a port whose ECO ended.
+``make check-views`` compared the final views with the routed views that the top's ECO read, arc by arc, and failed beyond 5 ps. It rejects ``tests/cases/views_setup_moved.lib``, whose one setup arc lies 20 ps from ``tests/cases/views_used.lib``. From c615694 the top's ECO reads the final views, and the check fails unless the top's ECO stamp holds theirs, and reports the routed against the final views (runs record ECO route against held wires, section Slew repair on the port with blockages).
 
 The port's ECO on these views
 -----------------------------
