@@ -117,7 +117,7 @@ $(foreach level,port cluster,$(eval $(call level_rules,$(level))))
 define layout_rules
 $(FLOW)/$(1)/cts.stamp: level = $(1)
 $(FLOW)/$(1)/cts.stamp: FORCE $(FLOW)/$(1)/place.stamp
-	$$(call stamp,flow/$(1)/clock.tcl flow/lib/clock_gates.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
+	$$(call stamp,flow/$(1)/clock.tcl flow/lib/clock_gates.tcl flow/lib/scan.tcl flow/$(1)/scan.tcl $(KIT_SCRIPTS) $$(call flow_constraints,$(1)) flow/$(1)/setup.tcl,,$(FLOW)/$(1)/place.stamp)
 
 $(FLOW)/$(1)/4_cts.odb: level = $(1)
 $(FLOW)/$(1)/4_cts.odb: $(FLOW)/$(1)/cts.stamp | $(FLOW)/$(1)/3_place.odb

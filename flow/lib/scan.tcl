@@ -261,6 +261,121 @@ proc stitch_scan_chains {plan bands buffer_master {loop 0} {gate_net ""}} {
   return $chains
 }
 
+# CHAINS BY CLOCK LEAF
+# After the tree, each chain is ordered again so that consecutive flops share
+# a leaf, since a shift path between two leaves carries their skew and the
+# derate of both branches into hold. Leaves keep the order of their first flop
+# in the chain and flops their order within a leaf, so every chain keeps its
+# flops, ends and length. A chain is traced from its scan_in buffer through
+# repair buffers to its scan_out buffer or gate.
+proc scan_next {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^scan_out_(buffer|gate)_} [$inst getName]]} {
+      lappend found [list end $inst]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend found {*}[scan_next $output] }
+    }
+  }
+  return $found
+}
+
+proc trace_scan_chain {block index} {
+  set head [$block findInst scan_in_buffer_$index]
+  if {$head eq "NULL"} { error "scan: no scan_in_buffer_$index" }
+  set net [[$head findITerm Y] getNet]
+  set chain {}
+  while 1 {
+    set next [scan_next $net]
+    if {[llength $next] != 1} { error "scan: chain $index forks or stops after [llength $chain] flops" }
+    lassign [lindex $next 0] kind inst
+    if {$kind eq "end"} { return [list $chain $inst] }
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { error "scan: [$inst getName] has no QN net" }
+  }
+}
+
+proc leaf_changes {chain} {
+  set count 0
+  set previous ""
+  foreach flop $chain {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} { incr count }
+    set previous $leaf
+  }
+  return $count
+}
+
+proc restitch_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set stitched {}
+  foreach item $chains {
+    lassign $item index clock
+    lassign [trace_scan_chain $block $index] chain tail
+    set leaves {}
+    set members [dict create]
+    foreach flop $chain {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {![dict exists $members $leaf]} { lappend leaves $leaf }
+      dict lappend members $leaf $flop
+    }
+    set ordered {}
+    foreach leaf $leaves { lappend ordered {*}[dict get $members $leaf] }
+    if {[string match *meta* [[lindex $ordered end] getName]]} {
+      set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
+    }
+
+    set previous [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+      }
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set input [$tail findITerm A]
+    if {[$input getNet] ne $previous} {
+      $input disconnect
+      $input connect $previous
+    }
+    utl::info FLW 5 "scan: chain $index, [llength $ordered] flops, leaf changes [leaf_changes $chain] before and [leaf_changes $ordered] after"
+    lappend stitched [list $index $clock $ordered]
+  }
+
+  # Repair buffers left without a load go.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach term [$net getITerms] {
+          if {![$term isOutputSignal]} { incr loads }
+        }
+      }
+      if {$loads > 0} continue
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  utl::info FLW 6 "scan: $removed buffers left without a load removed"
+  return $stitched
+}
+
 proc write_scan_chains {chains file} {
   set handle [open $file w]
   foreach item $chains {

@@ -88,6 +88,18 @@ foreach item $macro_clocks {
   utl::info FLW 21 "clock: [[$term getInst] getName] on [[lindex $best 1] getName], [expr {[lindex $best 0] / 1000.0}] um from its buffer"
 }
 
+# SCAN CHAINS BY LEAF
+# In the placement's order more than half of the shift paths crossed leaves,
+# and most of those took a hold buffer.
+source flow/lib/scan.tcl
+source flow/port/scan.tcl
+set chain_list {}
+foreach entry $scan_plan {
+  lassign $entry clock count first
+  for {set k 0} {$k < $count} {incr k} { lappend chain_list [list [expr {$first + $k}] $clock] }
+}
+write_scan_chains [restitch_scan_chains $chain_list] $out/scan_chains_leaf.txt
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
