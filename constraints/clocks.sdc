@@ -7,10 +7,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CORE AND RING CROSSINGS
-# core_clk and ring_clk are asynchronous. Every path between them ends in a
-# two-flop synchronizer, in held data that a synchronized request or
-# acknowledge qualifies, or in a reset synchronizer, so each is bounded to one
-# functional core period without clock latency and has no hold check.
+# core_clk and ring_clk are asynchronous. Every crossing ends in a two-flop
+# synchronizer, in data held under a synchronized handshake, or in a reset
+# synchronizer, so it is bounded to one core period and has no hold check.
 set_max_delay 853.3334 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 853.3334 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

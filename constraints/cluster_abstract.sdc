@@ -4,8 +4,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 source constraints/clocks.sdc
 
 # PINS
-# The top's timing views are written without input drivers, because
-# write_timing_model adds the driver's delay to every arc and the chip then
-# reads its hold too optimistically. The test controls stay free, so the views
-# serve every mode of the chip.
+# No input drivers, because write_timing_model adds the driver's delay to
+# every arc and the chip would read hold too optimistically. The test controls
+# stay free, so the views serve every mode.
 source constraints/cluster_pins.sdc

@@ -18,9 +18,8 @@ source constraints/cluster_pins.sdc
 # clocks stopped, and the sign-off modes fix it by case analysis.
 set_false_path -from [get_ports test_mode] -to [get_clocks ring_clk]
 
-# Both controls are static in function and change only in shift, where the
-# scan_shift mode times them against the 10 ns shift clock. At the functional
-# period their trees would be repaired for a path that never runs at speed, so
-# they get 8 periods. A bound from the ports, not a multicycle, so that it also
-# replaces the one-period bound into ring_clk.
+# Both controls are static in function and are timed against the 10 ns shift
+# clock in the scan_shift mode. They get 8 core periods so that their trees are
+# not repaired for a path that never runs at speed. A bound from the ports, not
+# a multicycle, also replaces the one-period bound into ring_clk.
 set_max_delay 6826.7 -from [get_ports {scan_en test_mode}]

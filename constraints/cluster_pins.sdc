@@ -71,13 +71,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # PORT RESETS
-# A port's view gives its core_rst_n as a setup arc against its core_clk pin
-# with the port's clock insertion taken off, while the crossing bound from
-# ring_clk ignores clock latency. On the views, the bound into the ports'
-# core_rst_n is therefore cut by 450 ps, more than the port's insertion at SS
-# (340 ps mean in its routed view, up to 420 at its tree stage), so that the
-# whole path into the port's reset synchronizers stays within one core period.
-# Timed flat, the ports are modules and the bound of constraints/clocks.sdc
+# A port's view gives core_rst_n as a setup arc against its core_clk pin with
+# the port's insertion taken off, while the crossing bound from ring_clk
+# ignores latency. On the views the bound into the ports' core_rst_n is cut by
+# 450 ps, more than the port's insertion at SS (340 ps mean routed, up to 420
+# at its tree stage), to keep the whole path into the port's reset
+# synchronizers within one core period. Timed flat, the common crossing bound
 # covers the whole path.
 if {![get_property [get_cells u_port0] is_hierarchical]} {
   set_max_delay 403.3334 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_port*/core_rst_n]

@@ -84,8 +84,7 @@ proc shift_arc {source target pin timing_type shift} {
 if {$side eq "model"} {
   set model $::env(MODEL)
   if {![file exists $model]} { give_up "no model $model" }
-  # The early library of the same cell serves min analysis: its
-  # clock-to-output arcs are the earliest (flow/lib/handoff_views.tcl).
+  # The early library serves min analysis with the earliest clock-to-output.
   set early [file rootname $model]_early.lib
   if {![file exists $early]} { give_up "no early model $early" }
   if {$::env(CASE) ne ""} {

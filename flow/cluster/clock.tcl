@@ -8,10 +8,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # EAST STRIP REGISTERS
-# The enables of the tx clamps stand beside their clamps in the east strip
-# (floor plan). A dozen flops there would stretch the register tree across the
-# port column, whose branch points then land on the ports and are legalized up
-# to 100 um away. Their clock pins leave the clock while the tree is built.
+# The tx clamp enables stand beside their clamps in the east strip. A dozen
+# flops there would stretch the register tree across the port column, whose
+# branch points then land on the ports and are legalized up to 100 um away, so
+# their clock pins leave the clock while the tree is built.
 set strip_edge [[[$block findInst u_port0] getBBox] xMax]
 set strip_clocks {}
 foreach inst [$block getInsts] {
@@ -52,14 +52,13 @@ detailed_placement
 
 # FAR SINKS
 # In the crowded spine the legalizer can leave a leaf far from part of its
-# cluster: a ring_clk leaf reached flops 160 um away at 167 ps of slew at TT,
-# and on the third build clkbuf_leaf_82_core_clk at 148.5 um drove the
-# credit clamp-enable flops of three ports at 45.6, 148.2 and 250.8 um, 185.7
-# ps at TT at the far six. Every sink farther than 40 um from its leaf gets a
-# buffer of its own, one for each group of such sinks within 30 um of each
-# other. A ring_clk group hangs on its leaf's net through a BUFx4. A core_clk
-# group takes a BUFx8 beside the leaf, from the net that feeds the leaf, so
-# that its flops stay one buffer deep like the rest of the register tree.
+# cluster. A ring_clk leaf reached flops 160 um away at 167 ps of slew at TT,
+# and a core_clk leaf at 148.5 um drove the credit clamp-enable flops of three
+# ports at 45.6, 148.2 and 250.8 um, 185.7 ps at TT at the far six. Every sink
+# over 40 um from its leaf gets a buffer, one per group of such sinks within
+# 30 um. A ring_clk group hangs on its leaf's net through a BUFx4. A core_clk
+# group takes a BUFx8 beside the leaf, fed from the leaf's input, so that its
+# flops stay one buffer deep like the rest of the register tree.
 set far_limit [expr {40 * $dbu}]
 set group_size [expr {30 * $dbu}]
 set far_buffers 0
@@ -201,11 +200,12 @@ while {[llength $level] > 1} {
 set trunk_root [lindex $level 0 1]
 [$trunk_root findITerm A] connect [$block findNet $root]
 
-# Trunk nets on wide wires. The kit's width table allows only a few widths
-# above the minimum, and a rule of double width left 27 width markers on M4
-# and M5 that the router could not clear, so the trunk takes the next allowed
-# width (0.12 um on M4 and M5, 0.16 um on M6 and M7, a fifth of the
-# resistance) with the wide-metal spacing of 0.072 um.
+# TRUNK WIRES
+# Double width left 27 width markers on M4 and M5 that the router could not
+# clear, because the kit's width table allows only a few widths above the
+# minimum. The trunk takes the next allowed width (0.12 um on M4 and M5,
+# 0.16 um on M6 and M7, a fifth of the resistance) with the wide-metal spacing
+# of 0.072 um.
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -297,18 +297,15 @@ dict for {key terms} $groups {
   detailed_placement
   estimate_parasitics -placement
 
-  # The branch's delay, from its tap to the flops, is taken with the tap at
-  # the root and again at each new tap. The tap is the latest of the tree's
-  # buffers within 100 um of the flops' height that leaves room for two delay
-  # buffers ahead of the branch, and delay buffers make up the rest. With that
-  # room the ECO on the extraction can move a branch either way: on the third
-  # build branches 0 and 1 sat on a register tree node with no delay buffer,
-  # 13.8 and 15.4 ps from the mean here and 38.4 and 21.4 ps late on the
-  # extracted routes, and the ECO could not take them back. The port trunk's
-  # nodes stand at the spine's east edge, beside the branch, so a branch taps
-  # there rather than on the root net, which it would stretch across half the
-  # die (346 ps at the pin at SS with two branches on it). A port's own leaf
-  # net is no tap, so that no branch loads a port's clock pin.
+  # The tap is the latest tree buffer within 100 um of the flops' height that
+  # leaves room for two delay buffers ahead of the branch, and delay buffers
+  # make up the rest. That room lets the ECO move a branch either way. Two
+  # branches tapped without it sat 13.8 and 15.4 ps from the mean here but
+  # 38.4 and 21.4 ps late on the extracted routes, and the ECO could not take
+  # them back. A branch taps the port trunk's nodes at the spine's east edge
+  # rather than the root net, which it would stretch across half the die
+  # (346 ps at the pin at SS with two branches on it). A port's own leaf net is
+  # no tap, so that no branch loads a port's clock pin.
   set target [register_mean [get_clocks $root]]
   set tap_headroom 50e-12
   set sink [get_pins [[lindex $terms 0] getName /]]
@@ -355,11 +352,10 @@ report_worst_slack -min
 save_stage 4_1_cts
 
 # TIMING REPAIR
-# Pin swaps are left out, as at placement: on a clamp they would move a net
-# that may not change. Hold waits for routing, which reads the routed port's
-# views. Against the clock-tree views, which ask up to 206 ps more hold at the
-# ports' pins, this stage had inserted 2,836 hold buffers, 1,250 of them on
-# the acknowledgment paths into the ports.
+# Pin swaps are left out, as at placement. Hold waits for routing, which reads
+# the routed port's views. Against the clock-tree views, which ask up to
+# 206 ps more hold at the ports' pins, this stage had inserted 2,836 hold
+# buffers, 1,250 of them on the acknowledgment paths into the ports.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 detailed_placement
 optimize_mirroring

@@ -1,10 +1,9 @@
 source flow/cluster/trunk.tcl
 
-# The strip branches are measured here, before the trunk's delay buffers go
-# in: the new buffers' nets have no extracted wires yet, so an arrival read
-# after them takes each at a fraction of its stage. On the third build the
-# branches tapped from the trunk were 22 ps later after routing than the stage
-# had counted, behind two such buffers.
+# The strip branches are measured before the trunk's delay buffers go in,
+# because an arrival read behind their unextracted nets takes each buffer at a
+# fraction of its stage. Branches tapped from the trunk were once 22 ps later
+# after routing than counted here, behind two such buffers.
 proc strip_sink {index} {
   set strip [[ord::get_db_block] findInst clkbuf_strip_$index]
   foreach term [[[$strip findITerm Y] getNet] getITerms] {
@@ -22,14 +21,12 @@ for {set index 0} {[$block findInst clkbuf_strip_${index}_spine] ne "NULL"} {inc
 balance_trunk $register_arrival eco
 
 # STRIP BRANCHES ON THE EXTRACTED ROUTES
-# Each east strip branch was tapped on placement estimates. A branch within
-# one delay stage of the registers' mean keeps its chain. An early branch
-# gets more delay buffers, spread along the branch from its spine buffer
-# toward the strip, so that the legalizer never stacks them on one site. A
-# late branch loses buffers from its chain, and one that is still late with
-# its chain empty is reported. The trunk's delay buffers above move a branch
-# by their stages when the branch hangs below them, and the registers' mean
-# when they went ahead of the register tree.
+# A branch within one delay stage of the registers' mean keeps its chain. An
+# early branch gets more delay buffers, spread from its spine buffer toward
+# the strip so that the legalizer never stacks them on one site. A late branch
+# loses buffers, and one still late with an empty chain is reported. The
+# trunk's delay buffers above shift a branch that hangs below them, and the
+# registers' mean when they went ahead of the register tree.
 proc below {inst ahead} {
   while {1} {
     if {[$inst getName] eq $ahead} { return 1 }
@@ -61,10 +58,9 @@ while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
     set head $inst
   }
 
-  # A chain's own stage delay counts its routed wires: on the third build
-  # branches 2 and 3 were 201 and 249 ps late with 15 and 17 buffers, against
-  # 24.4 ps a stage on the chain ahead of the register tree. A branch within
-  # one stage of the mean keeps its chain.
+  # A chain's own stage delay counts its routed wires. Two branches were once
+  # 201 and 249 ps late with 15 and 17 buffers, against 24.4 ps a stage on the
+  # chain ahead of the register tree.
   set chain_length [llength $chain]
   set branch_step $step
   if {$chain_length} {
@@ -72,8 +68,7 @@ while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
     set branch_step [expr {$chain_delay / $chain_length}]
   }
   set change_step [expr {$error > 0 ? $branch_step : $step}]
-  # Rounded to the nearest stage: truncation left branch 3 of the third
-  # build a whole stage late.
+  # Rounded, since truncation once left a branch a whole stage late.
   set change [expr {int(round(-$error / $change_step))}]
   if {$change > 0} {
     lassign [$spine getLocation] spine_x spine_y
@@ -112,15 +107,14 @@ while {[set spine [$block findInst clkbuf_strip_${index}_spine]] ne "NULL"} {
 
 # HOLD AT THE PORTS' PINS
 # New delay buffers at the trunk's root are estimated from placement until
-# they are routed, and the ports' clock pins then move. On the top routed at
-# a19dc12 the stage's hold repair met +5.4 ps on its estimate behind two such
-# buffers, and the routed ECO read -7.4 ps at FF at the ports' acknowledgment
-# inputs (TNS -142.8 ps), 12.8 ps less. When the stage puts delay buffers in
-# the trunk, hold is therefore repaired here once more with a margin of 15 ps,
-# on the extraction with the new nets estimated; the stage's own repair with
-# 5 ps follows. With 15 ps on every endpoint, that ECO had 291 hold buffers and
-# 692 nets to route, which did not converge in six rounds; the routing stage
-# now balances the trunk on the routed views, so that the ECO rarely has to.
+# they are routed, and the ports' clock pins then move. Behind two of them the
+# stage's hold repair met +5.4 ps on its estimate, and the routed ECO read
+# -7.4 ps at FF at the ports' acknowledgment inputs (TNS -142.8 ps), 12.8 ps
+# less. So hold is repaired here once more with 15 ps of margin when the trunk
+# gets delay buffers, ahead of the stage's own repair with 5 ps. With 15 ps on
+# every endpoint that ECO had 291 hold buffers and 692 nets to route and did
+# not converge in six rounds, which is why the routing stage now balances the
+# trunk on the routed views.
 if {$buffers > 0} {
   read_extraction
   repair_timing -hold -hold_margin 15 -skip_pin_swap -skip_buffer_removal

@@ -5,14 +5,13 @@
 set repair_rounds {{5 15}}
 
 # PORT TRUNK
-# The trunk is balanced against the routed port's views here, before global
-# routing, so that detailed routing routes its delay buffers with the rest
-# (flow/cluster/trunk.tcl). The tree stage balances it against the clock-tree
-# views, whose insertion lies tens of ps from the routed port's: on the top of
-# a19dc12 the ECO stage found the port pins 55.8 ps from their place against
-# the views' 305.0 ps (the tree had counted 360.5 ps), put 2 delay buffers at
-# the trunk's root, and their routed wires then moved the ports' clock pins by
-# 12.8 ps after its hold repair.
+# The trunk is balanced against the routed port's views before global routing,
+# so that detailed routing routes its delay buffers with the rest. The tree
+# stage balanced it against the clock-tree views, whose insertion lies tens of
+# ps from the routed port's. Left to the ECO stage, the port pins were 55.8 ps
+# from their place against the views' 305.0 ps (the tree had counted
+# 360.5 ps), and the 2 delay buffers put at the trunk's root moved the ports'
+# clock pins by 12.8 ps once routed.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 source flow/cluster/trunk.tcl

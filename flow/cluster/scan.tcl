@@ -9,6 +9,6 @@ set max_chain_flops 1100
 # each chain loops back to them.
 set scan_loop 1
 
-# The top's own chains leave through an AND with test_mode, as the interface
-# note has scan_out at 0 outside test. Chains 0 to 7 pass port 7's scan clamp.
+# The top's own chains leave through an AND with test_mode, so that scan_out
+# is 0 outside test. Chains 0 to 7 pass port 7's scan clamp.
 set scan_out_gate test_mode

@@ -8,22 +8,19 @@ set report_sdc constraints/cluster_func.sdc
 set async_inputs {core_rst_n ring_rst_n}
 
 # SYNTHESIS
-# The port is hardened alone and stands here as a black box, read later from its
-# abstract.
-# No SLVT: the clamps alone are 1,260 cells, which ABC maps to SLVT AND2x4,
-# and the top would exceed the 28% share.
+# No SLVT, because ABC maps the 1,260 clamps to SLVT AND2x4 and the top would
+# exceed the 28% share.
 set vt_list {LVT RVT}
 set blackboxes {rtx_port}
 set blocks {rtx_port}
-# Each stage names the port's views of its own step (Makefile); the final
-# views are the default.
+# Each stage names the port's views of its own step, the final views by default
 set block_views build/flow/port/views
 if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
   set block_views $::env(BLOCK_VIEWS)
 }
 set clock_period 853.3334
-# No clock gates: the tree builder puts gates on the macro tree with the
-# ports, and the top's 1,870 flops then reached from 335 to 965 ps at SS. With
+# No clock gates, because the tree builder puts them on the macro tree with the
+# ports and the top's 1,870 flops then reached from 335 to 965 ps at SS. With
 # every flop on the register tree, the ports' insertion delay balances them.
 set clock_gate_min_flops 0
 

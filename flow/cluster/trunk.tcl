@@ -1,8 +1,3 @@
-# PORT TRUNK AGAINST THE PORT'S VIEWS
-# Shared by the top's routing stage (flow/cluster/route.tcl), on placement
-# estimates before global routing, and by its ECO stage (flow/cluster/eco.tcl)
-# on the extraction.
-
 # ARRIVALS
 # Rising edge at SS, as in the tree stage.
 proc latest_arrival {pin} {

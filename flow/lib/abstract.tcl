@@ -21,14 +21,12 @@ if {[file exists $spef]} {
 }
 
 # CLOCK PIN SLEW
-# The port's views are written with the slew that the top gives the ports'
-# clock pins at each corner (ps, the mean over the eight ports of the top
-# routed at a19dc12, extracted), so that their clock-to-output and checks
-# count the port's root buffer as the top drives it. Written with ideal clock
-# edges, the views read up to 13.4 ps early at SS at the top's tx and ring
-# outputs against the flat layout (make check-timing-model on the top of
-# aa1c62c); with these slews the port's arcs move by 8.7 ps on core_clk and
-# 27.5 ps on ring_clk at SS.
+# The port's views take the slew that the routed top gives the ports' clock
+# pins at each corner (ps, mean over the eight ports), so that their
+# clock-to-output and checks see the root buffer as the top drives it. With
+# ideal edges the views read up to 13.4 ps early at SS at the top's tx and
+# ring outputs against the flat layout. These slews move the port's arcs by
+# 8.7 ps on core_clk and 27.5 ps on ring_clk at SS.
 array set clock_pin_slew {
   slow    {core_clk 32 ring_clk 108}
   typical {core_clk 23 ring_clk 91}

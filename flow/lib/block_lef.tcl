@@ -25,7 +25,6 @@ set end [string first "\n  END\n" $text $start]
 if {$start < 0 || $end < 0} { error "block_lef: no obstruction section in the abstract" }
 set obstructions [regsub -all {RECT[^;]*;} [string range $text $start $end] $outline]
 
-# Every routing layer of the block must be covered.
 set top_index [[[[ord::get_db] getTech] findLayer $max_routing_layer] getRoutingLevel]
 for {set level 1} {$level <= $top_index} {incr level} {
   if {![regexp "LAYER M$level ;" $obstructions]} { error "block_lef: M$level has no obstruction" }

@@ -1,5 +1,4 @@
 # FLOW CHECKS
-# Each check stops the stage with an error, so make fails and keeps no output.
 
 # An SDC whose get_ports, get_pins or get_cells matches nothing fails.
 proc read_checked_sdc {file} {

@@ -1,12 +1,10 @@
 # CLOCK GATE CLONES
-# A clock gate that feeds a few hundred flops gets a subtree of its own, and
-# the builder then clocks the gate some 200 ps ahead of its flops, which the
-# gate's enable loses. Each gate is cloned so that every copy drives one
-# cluster of at most max_sinks flops within max_extent um, found by halving
-# the sinks along the longer side until each part is small enough. A cluster
-# that spans a macro would put its copy on the macro, and legalization then
-# moves the copy far from its flops. Every copy sits at the middle of its
-# cluster and shares the enables and the clock of the original.
+# A gate that feeds a few hundred flops gets a subtree of its own, and the
+# builder then clocks it some 200 ps ahead of its flops, which its enable
+# loses. Each gate is cloned so that every copy drives at most max_sinks flops
+# within max_extent um, found by halving the sinks along the longer side. A
+# cluster that spans a macro would put its copy on the macro, where
+# legalization moves it far from its flops.
 proc split_sinks {sinks max_sinks max_extent} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]

@@ -1,24 +1,19 @@
 # EARLIEST CLOCK-TO-OUTPUT
 # write_timing_model gives each output one clock-to-output arc, from its
-# latest path, and the chip's hold check needs the earliest: the top's ring
+# latest path, but the chip's hold check needs the earliest. The top's ring
 # outputs leave up to 350 ps sooner than its model says at FF, and the port's
-# tx outputs up to 11 ps. A second library of the same cell, for min analysis
-# (read_liberty -min), has each clock-to-output table less the gap between the
-# latest and the earliest arrival at the pin, for each edge; everything else
-# is the model's own. Two arcs of one kind between the same pins in one
-# library would not do: OpenSTA times both min and max on the first. The gap
-# is read as the model is written, without derates, on paths from the clock
-# pins of the registers and of the hardened blocks, at the SDC's load of each
-# output; the tables' slope over load is kept. An output with a clocked arc
-# and no measured gap stops the stage.
+# tx outputs up to 11 ps. A second library of the same cell, read with
+# read_liberty -min, has each clock-to-output table less the gap between the
+# latest and earliest arrival at the pin, per edge. Two arcs of one kind
+# between the same pins would not do, because OpenSTA times min and max on
+# the first. The gap is taken without derates, as the model is written.
 proc write_early_model {model early library} {
   unset_timing_derate
   set launch [all_registers -clock_pins]
   foreach inst [get_cells -quiet -filter "ref_name==rtx_port"] {
     lappend launch {*}[get_pins -quiet [get_full_name $inst]/core_clk] {*}[get_pins -quiet [get_full_name $inst]/ring_clk]
   }
-  # The worst path to each output, for each edge and for min and max, in four
-  # searches.
+  # Latest and earliest arrival per output and edge
   set arrivals {}
   foreach edge {rise fall} {
     foreach min_max {max min} {

@@ -8,8 +8,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
-# The extraction of the routed database, written by the detailed route stage.
-# Nets that the repair changes are estimated from placement.
+# Nets that the repair changes fall back to placement estimates.
 proc read_extraction {} {
   global out
   estimate_parasitics -placement
@@ -23,19 +22,18 @@ report_worst_slack -min
 report_tns
 
 # VT SWAPS
-# Chosen by the resizer in a session of its own (flow/lib/eco_vt.tcl) and
-# applied with swapMaster, which keeps each cell's wires, ahead of any routing
-# command, whose callbacks would mark the nets dirty. The resizer takes the
-# wires off the nets of every cell that it changes, Vt swaps too: on the port
-# of c443f37 two swaps it made here left three nets open at sign-off.
+# The resizer takes the wires off every net of a cell that it changes, Vt
+# swaps too, and two swaps made in this session once left three nets open at
+# sign-off. So it picks them in a session of its own, and they are applied
+# here with swapMaster, which keeps the wires, ahead of any routing command,
+# whose callbacks would mark the nets dirty.
 set ::env(SWAPS) $out/5_eco_vt.txt
 if {[catch {exec openroad -no_init -no_splash -exit flow/lib/eco_vt.tcl >@ stdout 2>@ stderr} message]} {
   utl::error FLW 58 "eco: the Vt swap session failed ($message)"
 }
 set stream [open $out/5_eco_vt.txt]
 set swaps 0
-# The resizer's list can hold size changes too: those are left to the repair
-# below, which moves and routes them as it must.
+# Size changes in the list are left to the repair below.
 foreach line [split [read $stream] \n] {
   if {$line eq ""} continue
   lassign $line name master
@@ -69,9 +67,9 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The router only sees the nets whose wires are taken away, so incremental
-# global routing runs around every change. A level's own changes come first
-# (flow/LEVEL/eco.tcl), and add the nets that they touch to eco_nets.
+# The router sees only nets whose wires are taken away, so incremental global
+# routing runs around every change. A level's own changes come first and add
+# the nets that they touch to eco_nets.
 global_route -start_incremental
 set eco_nets {}
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
@@ -93,10 +91,10 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
 
 # LEGALIZATION
-# Only new and resized cells may move: every other cell is locked while the
-# legalizer runs, so that its wires stay. A fixed cell (a clamp of the top,
-# say) that the repair sized up may overlap its neighbour, so it is free for
-# the legalizer and fixed again after.
+# Only new and resized cells may move, so every other cell is locked while the
+# legalizer runs and keeps its wires. A fixed cell that the repair sized up (a
+# clamp of the top, say) may overlap its neighbour, so it is freed for the
+# legalizer and fixed again after.
 proc base_master {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {}
 }
@@ -166,12 +164,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 30 "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
 
-# Incremental global routing takes the wires off every net that the repair
-# made dirty, Vt swaps and moved loads among them, so that the router routes
-# it again: on the port of f620db0 the first scratch route left 11 such nets
-# open (lvs). Every net that has pins to join and no wire is routed. With
-# nothing to route the incremental routing is not closed, so that every wire
-# stays.
+# Incremental global routing also takes the wires off every net that the
+# repair made dirty, Vt swaps and moved loads among them. When the scratch
+# route missed them, 11 such nets were left open at LVS, so every net with
+# pins to join and no wire is routed. With nothing to route, incremental
+# routing is not closed, so that every wire stays.
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -192,8 +189,8 @@ if {[dict size $touched] || $open_nets} {
 global_connect
 
 # SCRATCH ROUTE INPUTS
-# The touched nets are routed by the next stage (flow/lib/eco_route.tcl) in a
-# scratch session from DEF, on the guides of this incremental global routing.
+# The next stage routes the touched nets in a scratch session from DEF, on the
+# guides of this incremental global routing.
 set stream [open $out/5_eco_nets.txt w]
 if {[dict size $touched]} {
   puts $stream [join [dict keys $touched] \n]

@@ -1,15 +1,13 @@
-# Usage: DATABASE=... WIRES=... REPORT=... BLOCKAGES=... THREADS=... openroad -exit flow/lib/eco_check.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 # ROUTED NETS AND TILES
-# The scratch router checks spacing against the special wires of held nets,
-# but not corner spacing or end-of-line rules. The router's checker runs here
-# on the copied wires, every net regular, over the 40 um tiles that a routed
-# wire's segments reach. Each tile is checked 1 um wider on every side, and a
-# marker counts in the tile that holds its centre, so that none is lost or
-# counted twice at a tile's edge. The whole port at once took 28 GB.
+# The scratch router checks spacing against held special wires but not corner
+# spacing or end-of-line rules, so the router's checker runs on the copied
+# wires over the 40 um tiles that they reach. The whole port at once took
+# 28 GB. Each tile is checked 1 um wider on every side, and a marker counts
+# only in the tile that holds its centre.
 set die [$block getDieArea]
 set size [expr {40 * [$block getDbUnitsPerMicron]}]
 set margin [$block getDbUnitsPerMicron]
@@ -76,10 +74,9 @@ dict for {tile -} $tiles {
     set centre_x [expr {($left + $right) / 2.0 * [$block getDbUnitsPerMicron]}]
     set centre_y [expr {($bottom + $top) / 2.0 * [$block getDbUnitsPerMicron]}]
     if {$centre_x < $x1 || $centre_x >= $x2 || $centre_y < $y1 || $centre_y >= $y2} continue
-    # Only a marker on a routed net is the ECO's: the port's full route was
-    # clean at sign-off, the checker alone also marks pairs of unchanged nets
-    # (496 of 593 markers on the port of d761dc6), and each of sign-off's 86
-    # routing markers on that port names a rerouted net.
+    # Only a marker on a routed net belongs to the ECO. The checker alone also
+    # marks pairs of unchanged nets (496 of 593 markers on one port), while
+    # each of sign-off's 86 routing markers there named a rerouted net.
     set nets {}
     foreach source [string trim $sources] {
       lassign [split $source :] kind name
@@ -96,13 +93,12 @@ dict for {tile -} $tiles {
 }
 
 # BLOCKAGES
-# Releasing the held nets that a marker names moved the markers rather than
-# clearing them (98, 98 and 77 in three rounds on the port), since each
-# released net met new held neighbours. Each marker's box, 20 nm wider on every
-# side, becomes a routing blockage on its layer in the next round's scratch
-# session instead, so that the touched nets keep away from that corner or line
-# end of the held net. The held nets are kept with the box: if a touched net
-# cannot route around it, the scratch route drops the box and releases them.
+# Releasing the held nets that a marker names only moved the markers (98, 98
+# and 77 in three rounds on the port). Instead each marker's box, 20 nm wider
+# on every side, blocks its layer in the next round, so the touched nets keep
+# away from that corner or line end. The held nets are kept with the box, and
+# a box that a touched net cannot route around is dropped and its nets
+# released.
 set grow [expr {int(round(0.02 * [$block getDbUnitsPerMicron]))}]
 set stream [open $::env(BLOCKAGES) a]
 foreach marker $kept {

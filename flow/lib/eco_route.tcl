@@ -1,19 +1,14 @@
 source flow/lib/session.tcl
 
 # DETAILED ROUTE
-# The router, run again on the whole database, rips up and reroutes untouched
-# nets around each change: its first pass covered the whole port (27 minutes
-# for 187 nets) and it lost access points on untouched SI pins (DRT-1231). So
-# the touched nets are routed in a scratch session from DEF in which every
-# other net is fixed metal (flow/lib/eco_route.py), and their wires are encoded
-# back into this database. Only the touched nets and the few that a marker
-# released move.
-# A round that leaves markers names held nets to release and exits with 3;
-# the next round routes them beside the touched nets. The copied wires are
-# then checked with the router's checker (flow/lib/eco_check.tcl), which finds
-# corner-spacing and end-of-line markers against held wires that the scratch
-# router does not report; each such marker becomes a routing blockage for the
-# next round.
+# Run on the whole database, the router rips up untouched nets around each
+# change (27 minutes for 187 nets on the port) and lost access points on
+# untouched SI pins (DRT-1231). So the touched nets are routed in a scratch
+# session from DEF with every other net as fixed metal, and their wires are
+# copied back. A round that leaves markers names held nets to release and
+# exits with 3. The router's checker then finds corner-spacing and end-of-line
+# markers against held wires that the scratch router misses, and each becomes
+# a routing blockage for the next round.
 set stream [open $out/5_eco_nets.txt]
 set touched [llength [read $stream]]
 close $stream
@@ -38,8 +33,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[child_exit] == 3 && $round < $rounds} continue
     utl::error FLW 43 "eco: the scratch route failed in round $round ($message)"
   }
-  # The wires go into the repaired database in a Python session, where a
-  # wire's length reads as a number (flow/lib/eco_wires.py).
+  # Copied in Python, where a wire's length reads as a number
   set ::env(DATABASE) $out/5_eco_open.odb
   set ::env(WIRES) $out/5_eco_wires.txt
   set ::env(RESULT) $out/5_eco_check.odb

@@ -13,9 +13,8 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 
 # VT SWAPS FOR SETUP
-# The resizer picks the swaps here, in a session of its own: it takes the
-# wires off the nets of every cell that it changes, so the ECO stage applies
-# the list with swapMaster, which keeps them.
+# Only the list is written, because the resizer takes the wires off every net
+# of a cell that it changes. The ECO stage applies it with swapMaster.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]

@@ -7,9 +7,8 @@ set ::clock_tree_built 1
 read_spef $out/final.spef
 
 # TIMING OF ONE MODE
-# One mode and one corner a session, with the extracted parasitics, as
-# sign-off reads it: a second SDC read into the same session would keep the
-# first one's case analysis and delays.
+# One mode and corner a session, because a second SDC read into the same
+# session keeps the first one's case analysis and delays.
 read_checked_sdc constraints/$::env(LEVEL)_$mode.sdc
 set handle [open $out/final_${mode}_$corner.timing.txt w]
 puts $handle "$mode $corner setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1] setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1] hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1] hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]"

@@ -14,9 +14,8 @@ read_checked_sdc constraints/${::env(LEVEL)}_abstract.sdc
 read_spef $out/final.spef
 
 # VIEWS
-# One corner a session, as for the port: with several loaded, the fast view
-# would get the slow clock-to-output. The port's model is its sign-off view,
-# copied beside this session's output; the top's is written here.
+# One corner a session, or the fast view would get the slow clock-to-output.
+# The port's model is its sign-off view, copied as it is.
 file mkdir $views
 set model $views/${design}_$corner.lib
 if {$blocks eq {}} {

@@ -24,7 +24,7 @@ proc macro_lefs {} {
   return $lefs
 }
 
-# Liberty of every Vt at one corner; the first Vt's sequential library first.
+# Liberty of every Vt at one corner, the first Vt's sequential library first
 proc cell_libs {corner vt_list} {
   global platform_dir corner_process
   set process $corner_process($corner)

@@ -13,8 +13,6 @@ estimate_parasitics -placement
 set report $out/$::env(STAGE).timing.txt
 
 # TIMING AT SS
-# The report SDC is the functional mode, with scan flops, clock gates, derates
-# and uncertainty in.
 set handle [open $report w]
 puts $handle "stage $::env(STAGE), [lindex $report_sdc 0], corner slow (SS, 0.63 V, 100 C), [expr {[info exists ::clock_tree_built] ? {propagated} : {ideal}}] clocks"
 puts $handle "wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"

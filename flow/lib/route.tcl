@@ -23,16 +23,14 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-# Buffer removal is left out: it stopped the incremental router with edge
-# usage 65535 (GRT-0229), a count taken below zero by the removed nets.
-# The routed design should need no new cell after routing, because an ECO
-# route against held wires breaks corner and end-of-line rules. Two rounds of
-# setup and hold margins run unless the level's route hook sets its own: on
-# the port one round met setup and hold on its own estimate, and its 1,660
-# hold buffers, legalized up to 24 um away, then left -52 ps of setup and
-# -10 ps of hold. The slew margin covers the SE nets of the clock gate
-# copies, which read up to 411 ps at SS on the extraction after a margin of
-# 10%.
+# Buffer removal is left out, because it stopped the incremental router with
+# edge usage 65535 (GRT-0229), a count taken below zero by the removed nets.
+# Routing should need no new cell later, since an ECO route against held wires
+# breaks corner and end-of-line rules. Two rounds run unless the level sets
+# its own. On the port one round met setup and hold on its estimate, and its
+# 1,660 hold buffers, legalized up to 24 um away, then left -52 ps of setup
+# and -10 ps of hold. The slew margin covers the SE nets of the clock gate
+# copies, which read up to 411 ps at SS on the extraction after 10%.
 if {![info exists repair_rounds]} {
   set repair_rounds {{5 15} {10 15}}
 }

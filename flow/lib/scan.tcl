@@ -105,13 +105,9 @@ proc scan_buffer {block name master_name x y} {
   return $inst
 }
 
-# Each clock's flops are ordered along horizontal bands that alternate in
-# direction, and the order is cut into that clock's chains. A synchronizer's
-# first stage never ends a chain, because its scan_out path would then start
-# at a metastable flop.
 # A looped chain starts at its flop nearest the scan pins, runs out over every
-# second flop and returns over the others, so both of its ends lie beside the
-# pins. Without it a chain of the top began 600 um from scan_in.
+# second flop and returns over the others, so both ends lie beside the pins.
+# Without it a chain of the top began 600 um from scan_in.
 proc loop_chain {chain pin} {
   set box [[lindex [$pin getBPins] 0] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -142,8 +138,11 @@ proc buffered_net {net} {
   return $net
 }
 
-# With a gate net, each chain leaves through an AND with it in place of the
-# output buffer, so scan_out stays 0 outside test.
+# Each clock's flops are ordered along bands of alternating direction and cut
+# into that clock's chains. A synchronizer's first stage never ends a chain,
+# or its scan_out path would start at a metastable flop. With a gate net, each
+# chain leaves through an AND with it in place of the output buffer, so
+# scan_out stays 0 outside test.
 proc stitch_scan_chains {plan bands buffer_master {loop 0} {gate_net ""}} {
   set block [ord::get_db_block]
   if {$gate_net ne "" && [$block findNet $gate_net] eq "NULL"} { error "scan: no net $gate_net" }
@@ -262,12 +261,10 @@ proc stitch_scan_chains {plan bands buffer_master {loop 0} {gate_net ""}} {
 }
 
 # CHAINS BY CLOCK LEAF
-# After the tree, each chain is ordered again so that consecutive flops share
-# a leaf, since a shift path between two leaves carries their skew and the
-# derate of both branches into hold. Leaves keep the order of their first flop
-# in the chain and flops their order within a leaf, so every chain keeps its
-# flops, ends and length. A chain is traced from its scan_in buffer through
-# repair buffers to its scan_out buffer or gate.
+# After the tree each chain is reordered so that consecutive flops share a
+# leaf, because a shift path between two leaves carries their skew and the
+# derate of both branches into hold. Every chain keeps its flops, ends and
+# length.
 proc scan_next {net} {
   set found {}
   foreach term [$net getITerms] {

@@ -4,8 +4,7 @@ source flow/$::env(LEVEL)/setup.tcl
 set out $::env(OUT)
 
 # SOURCES
-# The design's file list comes from its description unless RTL_FILES names
-# others. Macro models are for simulation and stay out of synthesis.
+# Macro models are for simulation only.
 if {[info exists ::env(RTL_FILES)]} {
   set rtl_files $::env(RTL_FILES)
 } else {
@@ -44,9 +43,9 @@ foreach module $kept_modules {
 }
 
 # GENERIC SYNTHESIS
-# No adder cells and no ABC inside synth: the slow corner's FAx1 and HAxp5 chains
-# set the clock, while gates mapped for delay below meet it. Registers stay out
-# of memory read ports, or they lose their names.
+# No adder cells and no ABC inside synth, because the slow corner's FAx1 and
+# HAxp5 chains would set the clock, while gates mapped for delay below meet it.
+# Registers stay out of memory read ports, or they lose their names.
 synth -top $design -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
@@ -87,7 +86,7 @@ write_verilog -noexpr -noattr -nohex -nodec $out/synth.v
 
 # BLACK BOX PARAMETERS
 # The elaborator hands a black box the parameters of its own body, which the
-# hardened block's views do not have and OpenSTA cannot read; they are dropped.
+# hardened block's views do not have and OpenSTA cannot read, so they go.
 if {[llength $blackboxes]} {
   set handle [open $out/synth.v]
   set netlist [read $handle]

@@ -31,13 +31,13 @@ utl::info FLW 20 "clock: [llength $macro_clocks] macro clock pins held off the t
 detailed_placement
 
 # CLOCK TREE
-# LVT buffers, and the tree's wires estimated on M5, whose resistance the
-# platform's clock estimate overstates by more than half. Clusters of at most
-# 20 sinks within 30 um keep the leaf slew under 60 ps at the typical corner.
-# The clock gates are the builder's macro sinks, which it would cluster four
-# at a time over up to 168 um. Clusters of ten within 30 um kept the gates'
-# branch balanced with the ungated flops: the port registers' worst distance
-# from their mean fell from 35.6 to 24.8 ps at SS on placement estimates.
+# The tree's wires are estimated on M5, because the platform's clock estimate
+# overstates their resistance by more than half. Clusters of at most 20 sinks
+# within 30 um keep the leaf slew under 60 ps at TT. The clock gates are the
+# builder's macro sinks, which it would cluster four at a time over up to
+# 168 um. Clusters of ten within 30 um keep the gated branch balanced with the
+# ungated flops, and the registers' worst distance from their mean fell from
+# 35.6 to 24.8 ps at SS on placement estimates.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

@@ -1,21 +1,17 @@
 # SLEW
-# The stage's slew repair runs. On the port routed at c443f37 two nets of the
-# west strip (from place4142, BUFx24 with 148 loads, and place4635, BUFx10
-# with 97) read up to 330.2 ps at FF against 320 ps. The 5 buffers that
-# repair_design put on them could not be routed against the held wires at
-# cb487c9 (markers as blockages kept net14987 from its pins); from ddd5032 a
+# The stage's slew repair stays on. Two nets of the west strip (BUFx24 with
+# 148 loads, BUFx10 with 97) read up to 330.2 ps at FF against 320 ps. The 5
+# buffers that it puts on them route against the held wires, because a
 # blockage that a touched net cannot pass is dropped and its held nets are
-# routed again, which closed the top's 177 nets.
+# routed again.
 
 # SPLIT LOADS
-# A net driven by the largest buffer whose loads read over 300 ps of slew on
-# the extraction is split: the half of its loads on the far side of their
-# median, along the net's longer side, moves to a second buffer of the same
-# master at their centre, fed from the driver's input. repair_design leaves
-# such a net alone: on the port routed at c443f37 net4142 (place4142, BUFx24,
-# 148 AND2 inputs within 8 x 23 um) read up to 330.2 ps at FF at 22 pins
-# after its repair, since the resizer rebuffers long wires and this one is
-# short. The 300 ps leave 20 ps below the limit of 320 ps.
+# A net on a BUFx24 whose loads read over 300 ps of slew on the extraction is
+# split. The half of its loads beyond their median, along the longer side,
+# moves to a second buffer of the same master at their centre, fed from the
+# driver's input. repair_design rebuffers long wires and leaves such a short
+# net alone (148 AND2 inputs within 8 x 23 um read up to 330.2 ps at FF at
+# 22 pins after its repair). The 300 ps leave 20 ps below the 320 ps limit.
 set split_limit 300.0
 set splits 0
 proc centre {loads axis} {

@@ -1,8 +1,7 @@
 # CLOCK LEAVES
 # A leaf buffer whose register clock pins read over 68 ps at SS is swapped to
-# SLVT, which keeps its wires. On the port finished at 69c7ddd
-# clkbuf_leaf_6_core_clk_regs read 71.7 ps at SS and 60.3 ps at TT against
-# the 60 ps that sign-off allows at TT, and 58.0 ps at TT as SLVT.
+# SLVT, which keeps its wires. One leaf read 71.7 ps at SS and 60.3 ps at TT
+# against the 60 ps that sign-off allows at TT, and 58.0 ps at TT as SLVT.
 set leaves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue

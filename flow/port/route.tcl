@@ -1,9 +1,9 @@
 # SRAM CLOCK BUFFERS
 # The tree stage joined each SRAM clock pin to the nearest flop leaf. The two
-# payload macros (25 fF each) then shared leaf 14 with 20 flops over 75 um of
+# payload macros (25 fF each) then shared a leaf with 20 flops over 75 um of
 # wire, whose far clock pins read 107 ps of slew at TT against 60. Each macro
-# now gets a BUFx8 of its own beside its pin, driven from the net that feeds
-# its leaf, so that it stays one buffer deep like the flops.
+# gets a BUFx8 beside its pin, fed from its leaf's input, so that it stays one
+# buffer deep like the flops.
 set block [ord::get_db_block]
 set sram_buffers 0
 foreach inst [$block getInsts] {

@@ -21,9 +21,9 @@ set kept_modules {}
 
 # FLOOR PLAN
 # Sizes in um. The core is a whole number of sites (0.054) and rows (0.27).
-# The first full synthesis gave 5,016 um2 of cells, 7,394 flops among them, so
-# the core is 209.5 um wide, not 190: with scan flops, the tree and repair the
-# cells reach about 6,100 um2, and with the macros' 4,716 um2 that is 54%.
+# The first full synthesis gave 5,016 um2 of cells with 7,394 flops. Scan
+# flops, the tree and repair take them to about 6,100 um2, which with the
+# macros' 4,716 um2 fills 54% of a core 209.5 um wide.
 set core_width 209.52
 set core_height 96.12
 set core_margin 1.08

@@ -8,9 +8,8 @@ module cluster_clamp_enable (
 );
 
   // LOCAL RESET
-  // The clamps get a reset synchronizer of their own in the east strip, so
-  // that they close at once on a core reset without a timed net from the
-  // spine root to 290 gates.
+  // A local reset synchronizer in the east strip closes the clamps at once on
+  // a core reset, without a timed net from the spine root to 290 gates.
   logic rst_n;
 
   reset_sync u_reset (

@@ -269,9 +269,8 @@ module cluster_ring_root (
   // CLAMP STATE
   // A clamp opens as soon as its copy is set, but closes only once the port is
   // out of the destination masks and every ingress credit is back, so no flit
-  // or credit is cut off on the way. The state leaves the root straight from
-  // its flop, because each clamp enable closes at once on its own reset
-  // synchronizer and the net crosses the whole column.
+  // or credit is cut off. The state leaves straight from its flop, because the
+  // net crosses the whole column and each enable closes on its own reset.
   logic [3:0] clamp_state;
   logic [3:0] clamp_may_close;
 

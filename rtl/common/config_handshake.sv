@@ -22,10 +22,9 @@ module config_handshake #(
 );
 
   // CROSSING LEVELS
-  // Each level is forced low by its own domain's reset as soon as the reset
-  // asserts, so the other side reads a known value from power-on even while
-  // this side's clock is still stopped. The reset only ever pulls a level
-  // low, so the gate adds no glitch in front of the synchronizer.
+  // Each level is forced low by its own domain's reset at once, so the other
+  // side reads a known value from power-on while this side's clock is stopped.
+  // The reset only pulls a level low, so the gate adds no glitch.
   logic request;
   logic acknowledge;
   logic status_request;

@@ -83,10 +83,10 @@ module port_ack (
   end
 
   // A1 WINDOW CHECK
-  // The base and occupancy are those of this cycle. The mark lands two edges
-  // later, and a slot freed after this cycle is reused at that edge at the
-  // earliest, where the send clears the mark. The distance from each base is
-  // formed before the group is selected, to keep the subtraction off the mux.
+  // Base and occupancy are this cycle's. The mark lands two edges later, and a
+  // slot freed after this cycle is reused at that edge at the earliest, where
+  // the send clears the mark. Each distance is formed ahead of the group
+  // select to keep the subtraction off the mux.
   logic [7:0]  in_window_of;
   logic [5:0]  distance_of [8];
   logic [5:0]  limit_of [8];
@@ -97,9 +97,8 @@ module port_ack (
   logic [5:0]  limit;                            // usable selective bits, negative for none
 
   // C is in the window when its low six bits are at most the occupancy past
-  // the base's and its upper ten bits equal the base's, or the base's plus
-  // one when the low bits wrapped. This keeps a 16-bit carry chain off the
-  // path.
+  // the base's and its upper ten bits equal the base's, or the base's plus one
+  // after a wrap. This keeps a 16-bit carry chain off the path.
   for (genvar g = 0; g < 8; g++) begin : g_distance
     logic [15:0] base_of;
     logic [6:0]  low_difference;
@@ -160,11 +159,10 @@ module port_ack (
   end
 
   // A2 MARK MASK
-  // Slots from base up to C, then the selective bits that lie below next,
-  // placed at C + 1. The same mask is also built relative to the base for
-  // the free stage, together with the acked bits already held. The bank was
-  // read one cycle ago, so the mark that reached the bitmap at the last edge
-  // is added here. Sends since then went to slots outside this window.
+  // Slots from base up to C, then the selective bits below next, placed at
+  // C + 1. A copy relative to the base, with the acked bits already held, feeds
+  // the free stage. The bank was read a cycle ago, so the mark that reached the
+  // bitmap at the last edge is added here. Later sends lie outside the window.
   logic [4:0]  base_low;
   logic [31:0] from_base;
   logic [31:0] before_cumulative;
@@ -302,9 +300,8 @@ module port_ack (
 
 `ifndef SYNTHESIS
   // ASSERTIONS
-  // Judged only once a reset has been held for four edges. From a random
-  // start a synchronizer can give one edge of reset while the logic that
-  // drives the port is not yet reset.
+  // Checked only after four edges of reset. From a random start a synchronizer
+  // can give one edge of reset before the logic that drives the port is reset.
   logic [3:0] reset_history;
   logic       reset_seen;
 

@@ -170,9 +170,8 @@ module port_arbiter (
 
 `ifndef SYNTHESIS
   // ASSERTIONS
-  // Judged only once a reset has been held for four edges. From a random
-  // start a synchronizer can give one edge of reset while the logic that
-  // drives the port is not yet reset.
+  // Checked only after four edges of reset. From a random start a synchronizer
+  // can give one edge of reset before the logic that drives the port is reset.
   logic [3:0] reset_history;
   logic       reset_seen;
 

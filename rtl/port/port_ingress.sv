@@ -116,10 +116,9 @@ module port_ingress (
   assign empty = !p0_valid && fifo_empty && !head_valid;
 
 `ifndef SYNTHESIS
-  // CHECKS
-  // Judged only once a reset has been held for four edges. From a random
-  // start a synchronizer can give one edge of reset while the logic that
-  // drives the port is not yet reset.
+  // ASSERTIONS
+  // Checked only after four edges of reset. From a random start a synchronizer
+  // can give one edge of reset before the logic that drives the port is reset.
   logic [3:0] reset_history;
   logic       reset_seen;
 

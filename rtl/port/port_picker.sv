@@ -52,10 +52,9 @@ module port_picker (
   // A mark reaches the pending bits two edges before a candidate chosen
   // without it can be on offer, so an offer hit by the marks of the last two
   // edges is withdrawn. retx_valid is a flop, to keep the mark check off the
-  // send decision: it is cleared for an offer that the mark registered at
-  // this edge hits. An offer hit by the mark of this edge itself may still
-  // be taken in this cycle, which is the case of a mark and a retransmit of
-  // one slot in the same cycle.
+  // send decision, and is cleared for an offer hit by the mark registered at
+  // this edge. An offer hit by this cycle's own mark may still be taken, as a
+  // mark and a retransmit of one slot can meet in one cycle.
   logic        offer_marked;
   logic        replace;
   logic [15:0] turn_order;
@@ -197,9 +196,8 @@ module port_picker (
 
 `ifndef SYNTHESIS
   // ASSERTIONS
-  // Judged only once a reset has been held for four edges. From a random
-  // start a synchronizer can give one edge of reset while the logic that
-  // drives the port is not yet reset.
+  // Checked only after four edges of reset. From a random start a synchronizer
+  // can give one edge of reset before the logic that drives the port is reset.
   logic [3:0] reset_history;
   logic       reset_seen;
 

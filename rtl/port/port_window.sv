@@ -24,10 +24,9 @@ module port_window (
 
   // FREE
   // A free names the base that its run was counted from, so the new base is
-  // absolute. Each free of a group sees every mark that reached the bitmap
-  // before it, so its new base is never behind the last one, and a free
-  // counted from an older base cannot move the base twice. The count is kept
-  // as next minus base.
+  // absolute. Each free sees every earlier mark of its group, so the base never
+  // moves back, and a free counted from an older base cannot move it twice.
+  // The count is kept as next minus base.
   logic [6:0]  free_low;
   logic [9:0]  free_high_next;
   logic [15:0] free_target;
@@ -71,9 +70,9 @@ module port_window (
 
 `ifndef SYNTHESIS
     // ASSERTIONS
-    // Judged only once a reset has been held for four edges. From a random
-    // start a synchronizer can give one edge of reset while the logic that
-    // drives the port is not yet reset.
+    // Checked only after four edges of reset. From a random start a
+    // synchronizer can give one edge of reset before the logic that drives the
+    // port is reset.
     logic [3:0] reset_history;
     logic       reset_seen;
 
