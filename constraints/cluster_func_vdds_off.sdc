@@ -4,6 +4,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 source constraints/clocks.sdc
 
 # TEST CONTROLS
+# Scan off, so the clamps of ports 4 to 7 follow their ring registers, which
+# hold them closed.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -5,6 +5,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 source constraints/clocks.sdc
 
 # TEST CONTROLS
+# Shift holds every flop on SI, every clock gate open and every clamp open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
