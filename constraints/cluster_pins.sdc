@@ -74,9 +74,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # A port's view gives core_rst_n as a setup arc against its core_clk pin with
 # the port's insertion taken off, while the crossing bound from ring_clk
 # ignores latency. On the views the bound into the ports' core_rst_n is cut by
-# 450 ps, more than the port's insertion at SS (340 ps mean routed, up to 420
-# at its tree stage), to keep the whole path into the port's reset
-# synchronizers within one core period. Timed flat, the common crossing bound
+# 450 ps, more than the port's insertion at its core reset synchronizer at SS
+# (434 ps at its tree stage on placement estimates), to keep the whole path
+# into it within one core period. Timed flat, the common crossing bound
 # covers the whole path.
 if {![get_property [get_cells u_port0] is_hierarchical]} {
   set_max_delay 403.3334 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_port*/core_rst_n]
