@@ -228,7 +228,7 @@ Each row is one run of the flow that decided something. The records beside this 
      - 692 nets routed again by the ECO
      - Top, third build, section Tree with far-sink leaves and strip headroom
    * - port
-     - 12 (clock stage only, chains ordered again by clock leaf; the commit after 4d672af, on the placement of the clean run of 4d672af)
+     - 12 (clock stage only, chains ordered again by clock leaf; 8e54d05, on the placement of the clean run of 4d672af)
      - clock tree and repair
      - +17.2 ps (placement estimates)
      - 0
@@ -236,4 +236,4 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - not run
      - 47,961 cells, 6,858.6 um2 at the tree (50,549 and 7,055.6 um2 without the new order)
-     - Port scan chains by clock leaf
+     - Port hold buffers, section Run

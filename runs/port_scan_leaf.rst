@@ -1,14 +1,14 @@
-Port scan chains by clock leaf
-==============================
+Port hold buffers: scan chains by clock leaf and delay cells
+============================================================
 
 The port's chains are stitched at placement, in bands across the core, before any clock tree exists. After the tree, more than half of the shift paths join flops on different leaves, and each such path carries the skew between the two leaves and the 5% derate of both branches into its hold check at FF. Most of them took a hold buffer.
 
-From the commit after 4d672af the port's clock stage orders each chain again once the tree is built (``restitch_scan_chains`` in ``flow/lib/scan.tcl``, called from ``flow/port/clock.tcl``). A chain is traced from its ``scan_in`` buffer to its ``scan_out`` buffer, its leaves keep the order of their first flop in the chain, and its flops keep their order within a leaf. Every chain keeps its flops, its length and its ends, and a synchronizer's first stage still never ends a chain. The buffers that placement's repair had put on the old shift nets and that are left without a load are removed (189). The new order goes to ``scan_chains_leaf.txt`` beside the stage's database.
+From 8e54d05 the port's clock stage orders each chain again once the tree is built (``restitch_scan_chains`` in ``flow/lib/scan.tcl``, called from ``flow/port/clock.tcl``). A chain is traced from its ``scan_in`` buffer to its ``scan_out`` buffer, its leaves keep the order of their first flop in the chain, and its flops keep their order within a leaf. Every chain keeps its flops, its length and its ends, and a synchronizer's first stage still never ends a chain. The buffers that placement's repair had put on the old shift nets and that are left without a load are removed (189). The new order goes to ``scan_chains_leaf.txt`` beside the stage's database.
 
 Run
 ---
 
-The clock stage of the commit after 4d672af was run at 3 threads (``LEVEL=port openroad flow/port/clock.tcl`` in a scratch folder) on ``3_place.odb`` of the clean-checkout run of 4d672af, and compared with that run's own clock stage at 7 threads::
+The clock stage of 8e54d05 was run at 3 threads (``LEVEL=port openroad flow/port/clock.tcl`` in a scratch folder) on ``3_place.odb`` of the clean-checkout run of 4d672af, and compared with that run's own clock stage at 7 threads::
 
    [INFO FLW-0005] scan: chain 0, 1091 flops, leaf changes 666 before and 231 after
    ...
@@ -43,4 +43,27 @@ The 197 um2 saved are about 1.6 points of the port's utilization. ``scripts/scan
 
 A probe on the same database sorted the remaining hold buffers by the pin that they end at: about 1,470 at scan inputs (one at each leaf change left), 2,770 at data inputs, 2,700 ahead of logic and 1,150 at the SRAMs' inputs. The functional hold buffers are now the larger part, and they follow the skew between leaves at FF.
 
-Not done: the build with the new order has not reached routing or sign-off, so its final area and slack are not known. The top's chains are ordered as before.
+Delay cells for hold
+--------------------
+
+Every hold buffer was a BUFx2, because the platform's list of cells that are not used (``*xp*``) also bars the kit's delay cells HB1xp67 to HB4xp67. A delay cell gives several times a BUFx2's delay for a little more area. From the commit after 8e54d05 a level may name delay cells for hold repair (``hold_delay_cells`` in ``flow/port/setup.tcl``); ``repair_hold`` in ``flow/lib/session.tcl`` frees them for the hold repair of the clock and routing stages and bars them again after it. The top names none, since its hold buffers stand on long spine nets. The same clock stage on the same placement, with the chains by leaf in both columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock stage (``4_cts.odb``)
+     - BUFx2 only
+     - delay cells for hold
+   * - hold buffers
+     - 5,787 BUFx2 (421.9 um2)
+     - 2,276 HB4xp67 and 1 BUFx2 (232.4 um2)
+   * - standard cells and their area (taps and SRAMs aside)
+     - 47,961, 6,858.6 um2
+     - 44,451, 6,669.1 um2
+   * - setup and hold after repair (placement estimates, SS and FF)
+     - +17.2 ps, +7.6 ps
+     - +17.4 ps, +8.0 ps
+
+Both changes together take the cell area at the tree stage from 7,055.6 to 6,669.1 um2 (386.5 um2, about 3.2 points of utilization).
+
+Not done: no build with either change has reached detailed routing or sign-off, so the final area and slack are not known. The top's chains are ordered as before.

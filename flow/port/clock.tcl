@@ -122,7 +122,7 @@ save_stage 4_1_cts
 # its neighbour's output, so most of them need a hold buffer, more than the
 # default share of 20% of the instances.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40
+repair_hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_legal
