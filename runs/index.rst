@@ -237,3 +237,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - 47,961 cells, 6,858.6 um2 at the tree (50,549 and 7,055.6 um2 without the new order)
      - Port hold buffers, section Run
+   * - port
+     - 13 (clock and routing stages only, chains by clock leaf and delay cells for the tree's hold repair; the commit after 49d408a, on the placement of the clean run of 4d672af)
+     - global routing
+     - +7.4 ps (global-route estimates)
+     - 0
+     - +14.0 ps (FF, estimates)
+     - not read
+     - not run
+     - 46,115 cells, 6,824.8 um2 (53,834 and 7,331.2 um2 in the clean run)
+     - Port hold buffers, section Delay cells for hold

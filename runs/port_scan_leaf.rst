@@ -46,7 +46,7 @@ A probe on the same database sorted the remaining hold buffers by the pin that t
 Delay cells for hold
 --------------------
 
-Every hold buffer was a BUFx2, because the platform's list of cells that are not used (``*xp*``) also bars the kit's delay cells HB1xp67 to HB4xp67. A delay cell gives several times a BUFx2's delay for a little more area. From the commit after 8e54d05 a level may name delay cells for hold repair (``hold_delay_cells`` in ``flow/port/setup.tcl``); ``repair_hold`` in ``flow/lib/session.tcl`` frees them for the hold repair of the clock and routing stages and bars them again after it. The top names none, since its hold buffers stand on long spine nets. The same clock stage on the same placement, with the chains by leaf in both columns:
+Every hold buffer was a BUFx2, because the platform's list of cells that are not used (``*xp*``) also bars the kit's delay cells HB1xp67 to HB4xp67. A delay cell gives several times a BUFx2's delay for a little more area. The clock stage frees them for its hold repair and bars them again after it (``flow/port/clock.tcl``). A first version (49d408a) freed them for the routing stage's rounds as well. There its table showed no buffer inserted, and hold stayed at -13.3 ps after both rounds (``u_ingress.p0_flit[15]_reg/D``, RSZ-0064), so the routing stage keeps BUFx2. The same clock stage on the same placement, with the chains by leaf in both columns:
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,24 @@ Every hold buffer was a BUFx2, because the platform's list of cells that are not
      - +17.2 ps, +7.6 ps
      - +17.4 ps, +8.0 ps
 
-Both changes together take the cell area at the tree stage from 7,055.6 to 6,669.1 um2 (386.5 um2, about 3.2 points of utilization).
+Both changes together take the cell area at the tree stage from 7,055.6 to 6,669.1 um2 (386.5 um2, about 3.2 points of utilization). The routing stage of the same commit then ran at 2 threads on that tree stage (``LEVEL=port openroad flow/lib/route.tcl`` in a scratch folder), against the clean run's own routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage (``5_global_route.odb``), global-route estimates
+     - clean run of 4d672af
+     - chains by leaf and delay cells at the tree
+   * - setup and hold after the second round (SS, FF)
+     - -30.9 ps, +14.4 ps
+     - +7.4 ps, +14.0 ps
+   * - hold buffers (all stages)
+     - 11,219 (817.9 um2)
+     - 3,679 (334.6 um2)
+   * - standard cells and their area
+     - 53,834, 7,331.2 um2
+     - 46,115, 6,824.8 um2
+
+The 506.4 um2 are about 4.2 points of utilization. At the ratio of the signed-off port (7,188.4 um2 read as 59.5% by `make metrics-port`), the port would read about 56.5% at global routing, against 60.7% in the clean run.
 
 Not done: no build with either change has reached detailed routing or sign-off, so the final area and slack are not known. The top's chains are ordered as before.

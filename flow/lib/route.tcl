@@ -39,7 +39,7 @@ foreach round $repair_rounds {
   global_route -start_incremental
   repair_design -slew_margin 25 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-  repair_hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
   detailed_placement
   check_legal
   global_route -end_incremental -congestion_report_file $out/5_global_route_repair.congestion.rpt

@@ -41,16 +41,6 @@ proc set_kit_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
-# Hold repair may take the level's delay cells, which stay barred elsewhere.
-proc repair_hold {args} {
-  global hold_delay_cells dont_use_cells
-  if {[info exists hold_delay_cells] && [llength $hold_delay_cells]} {
-    unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell _ASAP7_75t_* }]]
-  }
-  repair_timing -hold {*}$args
-  set_dont_use $dont_use_cells
-}
-
 proc save_stage {name} {
   global out
   write_db $out/$name.odb

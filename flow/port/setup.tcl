@@ -19,10 +19,6 @@ set clock_period 853.3334
 set clock_gate_min_flops 8
 set kept_modules {}
 
-# HOLD REPAIR
-# The delay cells take about a third as many cells as BUFx2 for the same hold.
-set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-
 # FLOOR PLAN
 # Sizes in um. The core is a whole number of sites (0.054) and rows (0.27).
 # The first full synthesis gave 5,016 um2 of cells with 7,394 flops. Scan
