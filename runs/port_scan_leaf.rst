@@ -85,3 +85,8 @@ Both changes together take the cell area at the tree stage from 7,055.6 to 6,669
 The 506.4 um2 are about 4.2 points of utilization. At the ratio of the signed-off port (7,188.4 um2 read as 59.5% by `make metrics-port`), the port would read about 56.5% at global routing, against 60.7% in the clean run.
 
 Not done: no build with either change has reached detailed routing or sign-off, so the final area and slack are not known. The top's chains are ordered as before.
+
+Sizes on paths with slack
+-------------------------
+
+A third probe read the same routing stage (``5_global_route.odb`` of the run above) in a scratch session at 2 threads and ran ``repair_timing -recover_power 100 -setup_margin 10`` on placement estimates, which resizes cells on paths with slack. It resized 2,219 instances, mostly in Vt, and stopped after 500 tries that each left negative slack (RSZ-0142). The design area fell from 11,626 to 11,607 um2, 19 um2, so sizes on paths with slack hold no area worth recovering, and the flow does not run it.
