@@ -185,7 +185,7 @@ The chip top must meet the specification's budgets at the pins of the block (``s
      - 40% of the period (4 ns in shift)
      - 40% of the period (4 ns in shift)
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and are released through reset synchronizers inside the block. The block constrains the path from each reset pin to one period of the clock of that reset, without a removal check. The chip top therefore needs no timing relation between a reset and its clock. ``test_mode`` must change only while both clocks are stopped. ``scan_en`` is static in functional mode and is timed in scan shift against the 10 ns clock.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and are released through reset synchronizers inside the block. The block constrains the path from each reset pin to one period of the clock of that reset, without a removal check. The chip top therefore needs no timing relation between a reset and its clock. ``test_mode`` must change only while both clocks are stopped. Every sign-off mode holds ``scan_en`` and ``test_mode`` by case analysis, so neither is timed there, and ``scan_en`` must settle before the first shift edge. The flow's own SDC bounds both to 8 core periods.
 
 A new flit leaves ``port<k>_tx_*`` 7 core cycles after the edge that took it at ``west_*`` when all queues on its path are empty (bench ``+test=latency``, ``.ci/run`` in a clean clone at 06c650c).
 
