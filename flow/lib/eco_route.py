@@ -185,8 +185,10 @@ tcl(f"read_guides $out/5_eco_round{eco_round}.guides")
 # up to M7.
 tcl("set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer")
 # Against fixed metal the router's later passes seldom clear what its first
-# ten left, so the rounds before the last stop there and release nets.
-limit = "" if eco_round == last_round else "-droute_end_iter 10"
+# ten left, so the rounds before the last stop there and release nets. The
+# last round stops after 20: on the port of 4d672af its passes from the
+# twentieth on took about 7 minutes each and stayed at 2 markers.
+limit = "-droute_end_iter 20" if eco_round == last_round else "-droute_end_iter 10"
 tcl(f"detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1 {limit}")
 
 # MARKERS
