@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` was started twice in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. Neither run reached the end, so no figure in the README comes from it.
+``make signoff`` was started four times in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. No run has reached the end yet, so no figure in the README comes from it.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,10 @@ make signoff from a clean checkout
      - the port's detailed routing, iteration 1
      - 88 minutes
      - stopped by hand, because the whole run would not have ended within the working session; the ECO stage of that commit would also have stopped it (see below)
+   * - 4d672af
+     - the port's ECO route, round 6 of 6
+     - 172 minutes
+     - stopped by hand: the last round held 2 markers for pass after pass of about 7 minutes each (section Third start, at 4d672af)
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -27,6 +31,193 @@ The first run found a fault that the stage-by-stage runs had not shown::
 The usage of 65535 is a count taken below zero, and it followed the removal of buffers by the resizer while the router tracked the changes. From 7ff95ed, repair on the global and extracted routes keeps the buffers it finds. The second run passed that point: on the global routes it reached setup -19.8 ps and hold -4.1 ps after the incremental reroute, against -79.6 ps and -40.3 ps in the stage-by-stage run, whose placement had been made with the earlier flow SDC.
 
 The ECO stage of 7ff95ed stops with RSZ-0074 on the routed port (runs record Port clock tree and routing), so the run would have failed there. From 47e4b69 onward the stage only measures the extracted routes. A whole run takes longer than one working session on this machine: the port's detailed routing alone took 105 minutes beside a second build, and the whole sign-off of both levels follows it.
+
+Third start, at 4d672af
+-----------------------
+
+``make signoff THREADS=8`` was started in a fresh clone at 4d672af with an empty HOME (``HOME`` set to an empty folder), on a machine whose build cache was empty. It was stopped by hand 172 minutes in, in the sixth and last round of the port's ECO route, so it reached neither sign-off run. ``.ci/run`` ran beside its first 14 minutes. The steps that ended (``build/timeline.txt``, ``scripts/timeline_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (min)
+     - end (min)
+     - time (min)
+     - threads
+     - peak memory (GB)
+     - exit
+   * - cluster/synth
+     - 0.0
+     - 0.2
+     - 0.2
+     - 1
+     - 0.1
+     - 0
+   * - port/synth
+     - 0.0
+     - 1.1
+     - 1.1
+     - 1
+     - 0.2
+     - 0
+   * - port/floorplan
+     - 1.1
+     - 2.2
+     - 1.1
+     - 7
+     - 1.0
+     - 0
+   * - port/block_lef
+     - 2.2
+     - 2.2
+     - 0.0
+     - 7
+     - 0.2
+     - 0
+   * - port/global_place
+     - 2.2
+     - 5.2
+     - 3.1
+     - 7
+     - 0.7
+     - 0
+   * - port/place
+     - 5.2
+     - 5.7
+     - 0.5
+     - 7
+     - 0.7
+     - 0
+   * - port/clock
+     - 5.7
+     - 8.3
+     - 2.5
+     - 7
+     - 1.4
+     - 0
+   * - port/views_cts_slow
+     - 8.3
+     - 8.7
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - port/route
+     - 8.3
+     - 19.9
+     - 11.7
+     - 7
+     - 1.9
+     - 0
+   * - port/views_cts_typical
+     - 8.7
+     - 8.9
+     - 0.3
+     - 7
+     - 0.8
+     - 0
+   * - port/views_cts_fast
+     - 8.9
+     - 9.2
+     - 0.3
+     - 7
+     - 0.8
+     - 0
+   * - cluster/floorplan
+     - 9.2
+     - 11.9
+     - 2.7
+     - 7
+     - 2.3
+     - 0
+   * - cluster/global_place
+     - 11.9
+     - 13.4
+     - 1.4
+     - 7
+     - 0.5
+     - 0
+   * - cluster/place
+     - 13.4
+     - 13.6
+     - 0.2
+     - 7
+     - 0.9
+     - 0
+   * - cluster/clock
+     - 13.6
+     - 19.9
+     - 6.3
+     - 7
+     - 1.3
+     - 0
+   * - port/detail_route
+     - 19.9
+     - 77.0
+     - 57.0
+     - 11
+     - 19.0
+     - 0
+   * - port/views_route_slow
+     - 77.0
+     - 77.4
+     - 0.4
+     - 7
+     - 1.0
+     - 0
+   * - port/eco
+     - 77.0
+     - 80.1
+     - 3.1
+     - 7
+     - 2.4
+     - 0
+   * - port/views_route_typical
+     - 77.4
+     - 77.9
+     - 0.5
+     - 7
+     - 1.0
+     - 0
+   * - port/views_route_fast
+     - 77.9
+     - 78.3
+     - 0.5
+     - 7
+     - 1.0
+     - 0
+   * - cluster/route
+     - 78.3
+     - 88.0
+     - 9.7
+     - 7
+     - 2.3
+     - 0
+   * - cluster/detail_route
+     - 88.0
+     - 128.4
+     - 40.4
+     - 7
+     - 18.6
+     - 0
+
+Last step ended 128.4 minutes after the start.
+
+The port reached its routed views in 77 minutes, far sooner than the plan's 148: synthesis to the tree took 9 minutes against about 25, and detailed routing 57 minutes at 11 threads against about 110 (0 markers, 19.0 GB). The top's routing stage put 3 delay buffers of 25.3 ps ahead of ``clkbuf_trunk_2_0`` (FLW-0034, the routed views' insertion of 301.5 ps against 368.4 ps in the clock-tree views), and read -62.3 ps of setup and +12.6 ps of hold after its repair round with 1,670 hold buffers; its detailed routing ended with 0 markers in 40 minutes (18.6 GB).
+
+The port's ECO read setup -26.6 ps and hold +9.2 ps on the extraction. Vt swaps of 9 cells and the SLVT leaf took setup to -4.1 ps, and 3 slew buffers and 9 setup buffers took it to +5.8 ps on the flow's estimate, with 23 nets to route. Its ECO route did not converge::
+
+   [INFO FLW-0054] eco check: 13 tiles, 24 markers on routed nets, each a blockage for the next round
+   [INFO FLW-0048] eco route: 2 markers after round 2; 2 held nets released: net4704 net4859
+   [INFO FLW-0054] eco check: 13 tiles, 13 markers on routed nets, each a blockage for the next round
+   [INFO FLW-0048] eco route: 9 markers after round 4; 7 held nets released: _21832_ _22715_ _22730_ _23295_ net11239 net4661 net4668
+   [INFO FLW-0054] eco check: 13 tiles, 7 markers on routed nets, each a blockage for the next round
+   [INFO FLW-0041] eco route, round 6: 54451 nets held as fixed metal (983313 shapes), 39 blockages, 23 touched and 9 released nets to route
+
+Every checker marker was a corner spacing on M2 to M4 between a new buffer's net and a held one, between 4.8 and 8.9 um from the port's west edge, where the ingress strip is densest. The last round had no limit on the router's passes, and from its twentieth pass it held 2 markers at about 7 minutes a pass, so the run was stopped after 92 minutes of ECO route. From dfb6602 the last round stops after 20 passes, so that the stage fails within its budget. A fourth run was started at dfb6602 at once, with both changes to the port's clock stage.
+
+Two changes that the port's clock stage took after this run (chains by clock leaf and delay cells for the tree's hold repair) read setup +7.4 ps at global routing on the same placement, against -30.9 ps here (runs record Port hold buffers). With them the port's ECO should need Vt swaps only, which route nothing.
 
 Plan of the hierarchical run
 ----------------------------
