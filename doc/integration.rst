@@ -334,7 +334,7 @@ Estimates
 Open items
 ----------
 
-The port is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PASS on the port routed at c443f37 and finished with the ECO of e6836f3 (runs record Port sign-off, section Port sign-off passes). The top is not, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
+The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PASS on it (runs record Port sign-off, section Port sign-off passes). From 8e54d05 the port's clock stage orders its scan chains by clock leaf and takes delay cells for hold, and no port built so has been signed off. The top is not signed off, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ The port is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PAS
    * - row
      - figure
    * - ``make_signoff_clean``
-     - ``make signoff`` has not run to its end from a clean checkout. The port's detailed routing alone took 2 hours in the last build.
+     - ``make signoff`` has not run to its end from a clean checkout. The run of 4d672af was stopped in the last round of the port's ECO route (runs record make signoff from a clean checkout).
    * - ``cluster_eco_route``
      - The top's ECO on the port's final views (692 nets) left 7 checker markers in the spine after its sixth round, so the top has no final database on those views.
    * - ``cluster:slack``
@@ -350,10 +350,14 @@ The port is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PAS
    * - ``cluster:macros``
      - The top of the second build was laid out with an earlier LEF of the port. The later builds are laid out on the frozen LEF and have not reached a whole sign-off run.
    * - ``flat_timing``
-     - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers, hold -17.1 ps at FF (``scripts/flat_timing.sh`` on the top above)
+     - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers, hold -17.1 ps at FF (``scripts/flat_timing.sh`` on the top above). From 4d672af the top's SDC bounds the ring reset's path into the ports' ``core_rst_n`` by 403.3 ps on the views, which no flat run has read yet.
    * - ``handoff_timing_model``
      - With the early libraries the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges; from 173b923 they are written with the top's clock-pin slew.
    * - ``port_utilization``
-     - 59.5% of the port's core against the plan's 54%
+     - 59.5% of the port's core against the plan's 54%. Chains by clock leaf and delay cells for hold take the routing stage to about 56.5% (runs record Port hold buffers), not yet built to the end.
    * - ``cluster_mutants``
      - Not run in CI. A separate run (``--only mutants``) gave 27 of 30 and 18 of 20.
+   * - top DRC and LVS
+     - No whole sign-off run of the top has reached DRC. LVS passed on the second build's top and has not run on a later one.
+   * - hand-off checks
+     - ``check-timing-model`` compares the slow and fast models with flat timing; the typical model is not checked.
