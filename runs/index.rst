@@ -247,3 +247,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - 46,115 cells, 6,824.8 um2 (53,834 and 7,331.2 um2 in the clean run)
      - Port hold buffers, section Delay cells for hold
+   * - cluster
+     - 11 (the clean run of 4d672af: routed on the port's routed views, ECO stage in a scratch folder on the same views)
+     - ECO stage before its route
+     - -86.5 ps on the extraction (``port7_tx_data``, strip branch 3 232.7 ps late)
+     - -24.1 ns
+     - -16.0 ps (FF, extraction)
+     - 0 after global routing
+     - 0 router markers after detailed routing
+     - 855 nets to route again after the ECO
+     - Top strip branches on the routes of 4d672af
