@@ -252,14 +252,14 @@ Four project scripts check what sign-off does not measure on the layout. Each ta
      - SLVT is above 28% of the cells, utilization lies outside the range given, or a bound of the limits file on skew, latency or utilization is missed. The limits files set none of these bounds today, and skew and latency are only reported.
    * - ``scripts/check_clock_slew.sh``
      - The slew at each pin of each clock tree (buffers, gates, register, macro and port clock pins) at SS, FF and TT in every mode.
-     - A pin is over a clock-path max transition in the SDC of the mode, or a clock-net driver has no parasitics. Our SDCs set no clock-path limit. The script reports this and holds register clock pins to the 60 ps limit of sign-off at TT.
+     - A pin is over a clock-path max transition in the SDC of the mode, or a clock-net driver has no parasitics. The top's SDC limits every path to 320 ps, which the script reads as the clock-path limit; the port's SDC sets none. Register clock pins are also held to the 60 ps limit of sign-off at TT.
    * - ``scripts/flat_timing.sh``
      - Setup and hold of ``rtx_cluster`` with the port's netlist in all eight instances, the top's SPEF and the port's SPEF read at each instance, in every mode at SS and FF, in OpenSTA.
      - Any slack is negative, nothing is constrained, or a cell or a port instance does not link to a netlist or library.
 
 A routed database is extracted with the PDK rules, and the extraction is written out and read back into the timer. The timer never reads parasitics left in the database. The metrics and slew checks refuse a database without a clock tree, and flat timing needs SPEF, unless a flag asks for estimated wires or ideal clocks on placed data. ``scripts/layout_cases.sh`` runs each check on its bad input in ``tests/cases`` and passes only when each check fails with the fault that its case holds. The cases are a buffer and a second load on switched nets, an all-SLVT copy, a skew bound of 1 ps, a 5 ps clock slew limit, a clock leaf without its wire, a 100 ps core period and a port netlist without ``rtx_port``.
 
-So far the checks have run only on the placed databases, before clock tree synthesis. Their clock figures are of unbuffered nets and are left out here.
+The checks have run on the final databases of the second build and of the port finished at e6836f3 (runs records Port sign-off and Top, third build); their figures are in those records.
 
 .. list-table::
    :header-rows: 1
