@@ -259,7 +259,7 @@ Four project scripts check what sign-off does not measure on the layout. Each ta
 
 A routed database is extracted with the PDK rules, and the extraction is written out and read back into the timer. The timer never reads parasitics left in the database. The metrics and slew checks refuse a database without a clock tree, and flat timing needs SPEF, unless a flag asks for estimated wires or ideal clocks on placed data. ``scripts/layout_cases.sh`` runs each check on its bad input in ``tests/cases`` and passes only when each check fails with the fault that its case holds. The cases are a buffer and a second load on switched nets, an all-SLVT copy, a skew bound of 1 ps, a 5 ps clock slew limit, a clock leaf without its wire, a 100 ps core period and a port netlist without ``rtx_port``.
 
-The checks have run on the final databases of the second build and of the port finished at e6836f3 (runs records Port sign-off and Top, third build); their figures are in those records.
+The checks have run on the final databases of the second build and of the port finished at e6836f3 (runs records Port sign-off and Top, third build), and their figures are in those records. The table keeps their first run, on the placed databases before clock tree synthesis.
 
 .. list-table::
    :header-rows: 1
