@@ -8,15 +8,15 @@ The specification is `doc/plan.rst` (structure, pipeline, sizes, floorplan, budg
 
 ## Status
 
-The port **`rtx_port` is signed off**: `signoff run signoff/port.toml` gives SIGNOFF PASS on the port routed at c443f37 and finished with the ECO of e6836f3 (`make signoff-port-built`, runs record Port sign-off, section Port sign-off passes). The top `rtx_cluster` is **not signed off**, and `make signoff` has not yet been run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's figures in the table below name the run that made each.
+The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: `signoff run signoff/port.toml` gives SIGNOFF PASS on it (`make signoff-port-built`, runs record Port sign-off, section Port sign-off passes). Since 8e54d05 the port's clock stage builds a smaller port (below), and no port built so has passed sign-off yet. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's DRC has not run on any top. The figures in the table below name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
-- The port is closed at its routing stage: its SRAM clock buffers go in before global routing, and repair runs in two rounds on the global routes, each closed by legalization. Its ECO swaps 3 cells in Vt, splits the one short, heavily loaded net that its slew repair cannot reach (`net4142`, 148 loads behind a BUFx24, 330.2 ps at FF) and adds 5 slew buffers; the 13 nets are routed against held wires in 4 rounds, with the router checker's markers as blockages (runs record ECO route against held wires). Sign-off passes every check: setup +7.5 ps at SS, hold +5.1 ps at FF, slew 284.1 ps worst, clock-pin slew 58.0 ps at TT, IR VDD 0.27% and VSS 0.28%.
-- The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 20.0 ps against its routed views, so the top's ECO and finish read the port's final views; `make check-views` fails unless the top's ECO ran on them.
-- The top's tree gives far core_clk sinks a leaf of their own and taps each strip branch with room for two delay buffers; its ECO reads the strip branches before it adds the trunk's delay buffers and repairs hold once more with 15 ps after its clock changes (runs record Top, third build, section Tree with far-sink leaves and strip headroom).
-- Routed with that tree (a19dc12), the top's first ECO, made on the port's views before its net split, finished with clocks, routing, electrical and setup passing at sign-off and hold at FF 7.4 ps short at 62 of the ports' acknowledgment inputs, behind the two delay buffers that the ECO put at the trunk's root. Its second ECO, on the port's final views with a second hold repair of 15 ps, had 692 nets to route and left 7 checker markers in the spine after its sixth round, so the top has no final database on the port's final views. From fd3dc85 the routing stage balances the trunk before global routing instead (runs record Top, third build).
-- Flat timing of both levels on that top fails at SS by 57.9 ps on the ring reset's path into the ports' core reset synchronizers, which the top timed on the port's views does not see (runs record Top, third build).
+- The clean-checkout run of 4d672af reached the port's routed views in 77 minutes and the top's detailed routing, and was stopped in the last round of the port's ECO route, which held 2 markers (runs record make signoff from a clean checkout).
+- The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, about 56.5% of the core against the plan's 54% (runs record Port hold buffers).
+- The top's strip branches, which clock the tx clamp enables, come out 35 to 233 ps late on the extraction, although its tree stage counts each within 11 ps, and the top's ECO then has 855 nets to route (runs record Top strip branches on the routes of 4d672af).
+- The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
+- The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 19.9 ps against its routed views, so the top's ECO and finish read the port's final views, and `make check-views` fails unless the top's ECO ran on them.
 - The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (`doc/integration.rst`, views).
 
 | target | limit | measured | run |
