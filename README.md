@@ -34,16 +34,16 @@ Where the build stands, each point with its record in `runs/`:
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass at every corner; clock-pin slew 48.2 ps at TT | same run |
 | top static IR drop at peak | 2.0% | VDD 1.43%, VDDS 1.75%, VSS 1.38% | `signoff run signoff/cluster.toml --only ir` on the second build's top after the port's run |
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
-| top routing and LVS | no marker; traced | routing passes; LVS not run on this top (second build: pass) | same run |
+| top routing, LVS and DRC | no marker; traced; clean | routing passes; LVS not run on this top (second build: pass); DRC not run on any top | the top's partial run at 6490765 above |
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
 | port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,218 standard cells (not met; `signoff/pending`, port_utilization) | `make metrics-port` on the same port |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
 | SLVT share of cells | at most 28% per level | port 7.95% (`make metrics-port` on the port finished at e6836f3), top 0% on the second build (LVT and RVT only) | same runs |
-| clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on this top |
-| scan shift through every chain | pass | pass on the final netlists of both levels, and the faulty copies fail | `make scan-shift-port scan-shift-cluster scan-shift-fails` |
-| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists, and the open-clamp copy fails | `make fourstate-netlist-power-off` on this build |
-| no control output unknown after reset | pass | pass on the RTL and on the final netlists | `make fourstate-reset fourstate-netlist-reset` |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; port 26 of 30 and 16 of 20 | `signoff run signoff/cluster.toml --only mutants` and the port's whole run, this build |
+| clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
+| scan shift through every chain | pass | pass on the final netlists of both levels, and the faulty copies fail | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
+| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
+| no control output unknown after reset | pass | pass on the RTL and on the final netlists | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build) |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; port 26 of 30 and 16 of 20 | `signoff run signoff/cluster.toml --only mutants` on the second build, and the port's whole run at e6836f3 |
 
 ## Using it
 
