@@ -82,8 +82,12 @@ if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
 read_extraction
 
 # What the Vt swaps left is repaired with new and resized cells.
+# The slew margin is small, because every buffer has to be routed against
+# held wires: on the port of dfb6602 a margin of 10% took 4 nets between 288
+# and 305 ps, under the 320 ps limit, and their 10 nets did not route clean in
+# six rounds.
 if {![info exists eco_slew_repair] || $eco_slew_repair} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 3 -cap_margin 10
 }
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 # The extraction is the one that sign-off reads, so a hold margin of 5 ps is
