@@ -22,6 +22,10 @@ make signoff from a clean checkout
      - the port's ECO route, round 6 of 6
      - 172 minutes
      - stopped by hand: the last round held 2 markers for pass after pass of about 7 minutes each (section Third start, at 4d672af)
+   * - dfb6602
+     - the port's ECO route failed after round 6 of 6
+     - 127 minutes
+     - 4 checker markers on the 10 nets of 4 slew buffers; stopped by hand (section Fourth start, at dfb6602)
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -215,9 +219,193 @@ The port's ECO read setup -26.6 ps and hold +9.2 ps on the extraction. Vt swaps 
    [INFO FLW-0054] eco check: 13 tiles, 7 markers on routed nets, each a blockage for the next round
    [INFO FLW-0041] eco route, round 6: 54451 nets held as fixed metal (983313 shapes), 39 blockages, 23 touched and 9 released nets to route
 
-Every checker marker was a corner spacing on M2 to M4 between a new buffer's net and a held one, between 4.8 and 8.9 um from the port's west edge, where the ingress strip is densest. The last round had no limit on the router's passes, and from its twentieth pass it held 2 markers at about 7 minutes a pass, so the run was stopped after 92 minutes of ECO route. From dfb6602 the last round stops after 20 passes, so that the stage fails within its budget. A fourth run was started at dfb6602 at once, with both changes to the port's clock stage.
-
+Every checker marker was a corner spacing on M2 to M4 between a new buffer's net and a held one, between 4.8 and 8.9 um from the port's west edge, where the ingress strip is densest. The last round had no limit on the router's passes, and from its twentieth pass it held 2 markers at about 7 minutes a pass, so the run was stopped after 92 minutes of ECO route. From dfb6602 the last round stops after 20 passes, so that the stage fails within its budget. 
 Two changes that the port's clock stage took after this run (chains by clock leaf and delay cells for the tree's hold repair) read setup +7.4 ps at global routing on the same placement, against -30.9 ps here (runs record Port hold buffers). With them the port's ECO should need Vt swaps only, which route nothing.
+
+Fourth start, at dfb6602
+------------------------
+
+The fourth run started at once in a new clone at dfb6602, with the port's clock stage ordering its chains by clock leaf and taking delay cells for hold. It ran beside short scratch probes of 2 to 4 threads. The steps that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (min)
+     - end (min)
+     - time (min)
+     - threads
+     - peak memory (GB)
+     - exit
+   * - cluster/synth
+     - 0.0
+     - 0.2
+     - 0.2
+     - 1
+     - 0.1
+     - 0
+   * - port/synth
+     - 0.0
+     - 1.2
+     - 1.2
+     - 1
+     - 0.2
+     - 0
+   * - port/floorplan
+     - 1.2
+     - 2.2
+     - 1.1
+     - 7
+     - 1.0
+     - 0
+   * - port/block_lef
+     - 2.2
+     - 2.3
+     - 0.0
+     - 7
+     - 0.2
+     - 0
+   * - port/global_place
+     - 2.2
+     - 5.7
+     - 3.5
+     - 7
+     - 0.7
+     - 0
+   * - port/place
+     - 5.7
+     - 6.2
+     - 0.5
+     - 7
+     - 0.7
+     - 0
+   * - port/clock
+     - 6.2
+     - 8.6
+     - 2.4
+     - 7
+     - 1.4
+     - 0
+   * - port/views_cts_slow
+     - 8.6
+     - 8.8
+     - 0.3
+     - 7
+     - 0.8
+     - 0
+   * - port/route
+     - 8.6
+     - 16.4
+     - 7.9
+     - 7
+     - 1.9
+     - 0
+   * - port/views_cts_typical
+     - 8.8
+     - 9.2
+     - 0.3
+     - 7
+     - 0.8
+     - 0
+   * - port/views_cts_fast
+     - 9.2
+     - 9.6
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - cluster/floorplan
+     - 9.6
+     - 12.7
+     - 3.1
+     - 7
+     - 2.3
+     - 0
+   * - cluster/global_place
+     - 12.7
+     - 14.1
+     - 1.4
+     - 7
+     - 0.5
+     - 0
+   * - cluster/place
+     - 14.1
+     - 14.3
+     - 0.2
+     - 7
+     - 0.9
+     - 0
+   * - cluster/clock
+     - 14.3
+     - 20.7
+     - 6.4
+     - 7
+     - 1.2
+     - 0
+   * - port/detail_route
+     - 16.4
+     - 78.6
+     - 62.1
+     - 11
+     - 18.2
+     - 0
+   * - port/views_route_slow
+     - 78.6
+     - 79.2
+     - 0.6
+     - 7
+     - 0.9
+     - 0
+   * - port/eco
+     - 78.6
+     - 81.8
+     - 3.3
+     - 7
+     - 2.2
+     - 0
+   * - port/views_route_typical
+     - 79.2
+     - 79.7
+     - 0.5
+     - 7
+     - 0.9
+     - 0
+   * - port/views_route_fast
+     - 79.7
+     - 80.3
+     - 0.6
+     - 7
+     - 0.9
+     - 0
+   * - cluster/route
+     - 80.3
+     - 94.1
+     - 13.9
+     - 7
+     - 2.2
+     - 0
+   * - port/eco_route
+     - 81.8
+     - 126.2
+     - 44.4
+     - 7
+     - 11.8
+     - 1
+   * - cluster/detail_route
+     - 94.1
+     - 126.9
+     - 32.8
+     - 7
+     - 17.8
+     - 0
+
+Last step ended 126.9 minutes after the start.
+
+The port's routing stage read setup +5.8 ps and hold +14.9 ps on the global routes, and its detailed routing ended with 0 markers in 62 minutes at 11 threads. On its extraction the port met setup (+4.0 ps at SS) and hold (+5.5 ps at FF) before any ECO change. The ECO's slew repair, with a margin of 10%, still put 4 buffers on nets that read up to 304.9 ps against the 320 ps limit, and their 10 nets left 4 checker markers after the sixth round of the ECO route::
+
+   [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in build/flow/port/5_eco_check.rpt (child process exited abnormally)
+
+So the port had no final database, and the run was stopped 127 minutes in, once the top's detailed routing had ended (0 markers, 33 minutes). The top's routing stage had read setup -102.0 ps and hold +11.6 ps after its repair round. From 22a1419 the ECO repairs slew with a margin of 3%.
 
 Plan of the hierarchical run
 ----------------------------
