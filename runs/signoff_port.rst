@@ -171,3 +171,41 @@ Port sign-off passes
 - Clocks: clock-pin slew 58.0 ps at TT against 60 ps (``u_wheel_control.due[94]_reg/CLK``); port-register skew 33.6 ps at SS, 30.3 ps at TT, 28.1 ps at FF against 42.7 ps.
 - IR: VDD 0.27%, VSS 0.28% against 0.4%. DRC, LVS, routing and parasitics pass; mutants 86.7% of 30 and 80% of 20.
 - Utilization 59.5% with 52,218 cells (``placed_cells``), cell area 7,188.4 um2.
+
+Port with chains by clock leaf and delay cells
+----------------------------------------------
+
+The port of the fourth clean run (routed at dfb6602, runs record make signoff from a clean checkout) was finished by hand in the same clone at 22a1419, whose ECO repairs slew with a margin of 3%. Its ECO put one slew buffer in and routed its 4 nets clean in the first round, and ``signoff run signoff/port.toml -j 10 --record`` then gave::
+
+   FAIL  clocks       14 of 16 items passed, 449 s
+   SIGNOFF FAIL port (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e6836f3 (signed off)
+     - 22a1419
+   * - setup, func, SS / TT / FF
+     - +7.5 / +141.4 / +200.8 ps
+     - +8.7 / +122.1 / +175.6 ps
+   * - hold, func, SS / TT / FF
+     - +18.7 / +8.8 / +5.1 ps
+     - +30.9 / +18.1 / +6.2 ps
+   * - slew, worst at SS / FF
+     - 284.1 / 271.4 ps
+     - 304.9 / 301.0 ps
+   * - clock-pin slew at TT
+     - 58.0 ps
+     - 61.9 ps at 10 of 7,775 pins (``u_wheel_control.deadline[0][215]_reg/CLK``), against 60 ps
+   * - port register skew at SS / FF
+     - 33.6 / 28.1 ps
+     - 39.0 / 41.3 ps, against 42.7 ps
+   * - IR drop, VDD / VSS
+     - 0.27% / 0.28%
+     - 0.39% / 0.28%, against 0.4%
+   * - standard cells, utilization, SLVT share (``make metrics-port``)
+     - 52,218, 59.5%, 7.95%
+     - 46,163, 57.8%, 9.15%
+
+``make clock-slew-port`` reads the same 61.9 ps at TT (68.6 ps at SS). The ECO's Vt swaps take a clock leaf to SLVT only above 68 ps at SS, and this leaf read under that on the routed extraction that the ECO reads. From 1c0d7dd the threshold is 63 ps. The IR drop and the register skew now stand close to their limits, which the smaller port with fewer, later-clocked hold cells explains only in part; this was not examined further. The ``--record`` of a failing run is not kept, so ``runs/signoff.csv`` still holds the figures of e6836f3.
