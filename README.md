@@ -12,7 +12,8 @@ The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: `
 
 Where the build stands, each point with its record in `runs/`:
 
-- The clean-checkout run of 4d672af reached the port's routed views in 77 minutes and the top's detailed routing, and was stopped in the last round of the port's ECO route, which held 2 markers (runs record make signoff from a clean checkout).
+- The clean-checkout runs of 4d672af and dfb6602 reached the port's routed views in 77 and 79 minutes and the top's detailed routing, and both stopped in the port's ECO route, on 2 and 4 checker markers (runs record make signoff from a clean checkout).
+- The port of dfb6602, finished by hand at 22a1419, fails sign-off only on clock-pin slew: 61.9 ps at TT at 10 pins against 60 ps. Its setup is +8.7 ps at SS and hold +6.2 ps at FF, with 46,163 cells at 57.8% (runs record Port sign-off, section Port with chains by clock leaf and delay cells).
 - The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, about 56.5% of the core against the plan's 54% (runs record Port hold buffers).
 - The top's strip branches, which clock the tx clamp enables, come out 35 to 233 ps late on the extraction, although its tree stage counts each within 11 ps, and the top's ECO then has 855 nets to route (runs record Top strip branches on the routes of 4d672af).
 - The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
