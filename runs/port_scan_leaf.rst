@@ -90,3 +90,35 @@ Sizes on paths with slack
 -------------------------
 
 A third probe read the same routing stage (``5_global_route.odb`` of the run above) in a scratch session at 2 threads and ran ``repair_timing -recover_power 100 -setup_margin 10`` on placement estimates, which resizes cells on paths with slack. It resized 2,219 instances, mostly in Vt, and stopped after 500 tries that each left negative slack (RSZ-0142). The design area fell from 11,626 to 11,607 um2, 19 um2, so sizes on paths with slack hold no area worth recovering, and the flow does not run it.
+
+Routed and finished
+-------------------
+
+The fourth clean run built a port with both changes (routed at dfb6602, finished at 22a1419, runs record Port sign-off, section Port with chains by clock leaf and delay cells). ``scripts/area_classes.sh port`` on its databases, count / um2:
+
+::
+
+   class                          synthesis           floorplan           placement          clock tree             routing               final
+   sequential                 7775 / 2267.5       7775 / 2834.0       7775 / 2834.0       7775 / 2834.0       7775 / 2834.0       7775 / 2834.0
+   logic                     31490 / 2965.8      31490 / 2965.8      29502 / 2819.5      29502 / 2820.1      29502 / 2820.5      29502 / 2820.5
+   clock gates                     28 / 7.3            28 / 7.3            28 / 7.3            28 / 7.3            28 / 7.3            28 / 7.3
+   clock gate copies                0 / 0.0             0 / 0.0             0 / 0.0         509 / 133.6         509 / 133.6         509 / 133.6
+   clock tree                       0 / 0.0             0 / 0.0             0 / 0.0        1812 / 408.6        1816 / 409.3        1816 / 409.3
+   clock tree loads                 0 / 0.0             0 / 0.0             0 / 0.0            77 / 8.5            77 / 8.5            77 / 8.5
+   hold                             0 / 0.0             0 / 0.0             0 / 0.0        2277 / 232.4        3719 / 337.5        3719 / 337.5
+   repair port                      0 / 0.0             0 / 0.0          656 / 48.0          656 / 48.0          656 / 48.0          656 / 48.0
+   repair placement                 0 / 0.0             0 / 0.0        1727 / 158.9        1725 / 159.2        1725 / 159.4        1725 / 159.4
+   repair design                    0 / 0.0             0 / 0.0             5 / 1.3           58 / 14.7          274 / 63.2          275 / 63.3
+   repair timing                    0 / 0.0             0 / 0.0             0 / 0.0            15 / 1.3            64 / 6.1            64 / 6.1
+   scan                             0 / 0.0             0 / 0.0            16 / 1.2            16 / 1.2            16 / 1.2            16 / 1.2
+   ties                             2 / 0.1          488 / 21.3             1 / 0.0             1 / 0.0             1 / 0.0             1 / 0.0
+   taps                             0 / 0.0         2920 / 85.1         2920 / 85.1         2920 / 85.1         2920 / 85.1         2920 / 85.1
+   macros                        4 / 4716.2          4 / 4716.2          4 / 4716.2          4 / 4716.2          4 / 4716.2          4 / 4716.2
+   fill and decap                   0 / 0.0             0 / 0.0             0 / 0.0             0 / 0.0             0 / 0.0      64218 / 7185.1
+   standard cells            39295 / 5240.7      39781 / 5828.4      39710 / 5870.2      44451 / 6668.9      46162 / 6828.6      46163 / 6828.7
+   utilization                            -               52.8%               53.0%               57.0%               57.7%               57.7%
+   hold, SI only                    0 / 0.0             0 / 0.0             0 / 0.0          664 / 67.8         1098 / 99.4         1098 / 99.4
+   hold, to macros                  0 / 0.0             0 / 0.0             0 / 0.0          264 / 26.9          265 / 27.0          265 / 27.0
+   hold, other data                 0 / 0.0             0 / 0.0             0 / 0.0        1349 / 137.6        2356 / 211.0        2356 / 211.0
+
+The port ends at 6,828.7 um2 of standard cells and 57.7% (``make metrics-port`` reads 57.8%), against 7,188.4 um2 and 59.5% for the signed-off port of e6836f3. Its hold cells take 337.5 um2 (3,719 cells, 1,098 of them on scan inputs) against 760.4 um2 (10,431) on the second build. The routing stage added 1,442 hold buffers of BUFx2 to the tree stage's 2,277 delay cells.
