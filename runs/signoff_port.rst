@@ -208,4 +208,4 @@ The port of the fourth clean run (routed at dfb6602, runs record make signoff fr
      - 52,218, 59.5%, 7.95%
      - 46,163, 57.8%, 9.15%
 
-``make clock-slew-port`` reads the same 61.9 ps at TT (68.6 ps at SS). The 10 pins hang on ``clkbuf_leaf_6_core_clk_regs``, the leaf that the ECO already takes to SLVT (72.8 ps at SS on the routed extraction before the swap), and which drives 23 clock pins here. In the signed-off port the same swap took its leaf from 60.3 to 58.0 ps at TT. A lower threshold for the swap (1c0d7dd, reverted) changed nothing, so the leaf needs a lighter load from the tree stage or a stronger buffer, which the ECO would have to route. The IR drop and the register skew now stand close to their limits, which the smaller port with fewer, later-clocked hold cells explains only in part; this was not examined further. The ``--record`` of a failing run is not kept, so ``runs/signoff.csv`` still holds the figures of e6836f3.
+``make clock-slew-port`` reads the same 61.9 ps at TT (68.6 ps at SS). The 10 pins hang on ``clkbuf_leaf_6_core_clk_regs``, the leaf that the ECO already takes to SLVT (72.8 ps at SS on the routed extraction before the swap), and whose 20 flops spread over 34 by 14 um here, beyond the 30 um diameter that the tree's clustering asks for. In the signed-off port the same swap took its leaf from 60.3 to 58.0 ps at TT. A lower threshold for the swap (1c0d7dd, reverted) changed nothing, so the leaf needs a lighter load from the tree stage or a stronger buffer, which the ECO would have to route. The IR drop and the register skew now stand close to their limits, which the smaller port with fewer, later-clocked hold cells explains only in part; this was not examined further. The ``--record`` of a failing run is not kept, so ``runs/signoff.csv`` still holds the figures of e6836f3.
