@@ -257,3 +257,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers after detailed routing
      - 855 nets to route again after the ECO
      - Top strip branches on the routes of 4d672af
+   * - port
+     - 14 (chains by clock leaf and delay cells, routed in the clean run of dfb6602; ECO with 1 slew buffer at 22a1419, 4 nets routed in one round)
+     - final and sign-off: SIGNOFF FAIL on clocks only
+     - +8.7 ps (sign-off, SS)
+     - 0
+     - +6.2 ps (FF)
+     - 0
+     - 0 router markers, routing and DRC pass
+     - 46,163 cells, 6,828.7 um2, 57.8%
+     - Port sign-off, section Port with chains by clock leaf and delay cells
