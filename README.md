@@ -14,7 +14,7 @@ Where the build stands, each point with its record in `runs/`:
 
 - The clean-checkout runs of 4d672af and dfb6602 reached the port's routed views in 77 and 79 minutes and the top's detailed routing, and both stopped in the port's ECO route, on 2 and 4 checker markers (runs record make signoff from a clean checkout).
 - The port of dfb6602, finished by hand at 22a1419, fails sign-off only on clock-pin slew: 61.9 ps at TT at 10 pins against 60 ps. Its setup is +8.7 ps at SS and hold +6.2 ps at FF, with 46,163 cells at 57.8% (runs record Port sign-off, section Port with chains by clock leaf and delay cells).
-- The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, about 56.5% of the core against the plan's 54% (runs record Port hold buffers).
+- The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, and routed and finished the port reads 57.8% against the plan's 54% (runs record Port hold buffers).
 - The top's strip branches, which clock the tx clamp enables, come out 35 to 233 ps late on the extraction, although its tree stage counts each within 11 ps, and the top's ECO then has 855 nets to route (runs record Top strip branches on the routes of 4d672af).
 - The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
 - The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 19.9 ps against its routed views, so the top's ECO and finish read the port's final views, and `make check-views` fails unless the top's ECO ran on them.
@@ -37,7 +37,7 @@ Where the build stands, each point with its record in `runs/`:
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
 | top routing, LVS and DRC | no marker; traced; clean | routing passes; LVS not run on this top (second build: pass); DRC not run on any top | the top's partial run at 6490765 above |
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
-| port utilization and cells, final | 54% planned | 59.5% of the 209.5 x 96.1 um core, 52,218 standard cells (not met; `signoff/pending`, port_utilization) | `make metrics-port` on the same port |
+| port utilization and cells, final | 54% planned | 57.8%, 46,163 standard cells on the port routed at dfb6602 and finished at 22a1419 (59.5% and 52,218 on the signed-off port of e6836f3); not met (`signoff/pending`, port_utilization) | `make metrics-port` in the clone of the fourth clean run |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
 | SLVT share of cells | at most 28% per level | port 7.95% (`make metrics-port` on the port finished at e6836f3), top 0% on the second build (LVT and RVT only) | same runs |
 | clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
