@@ -64,3 +64,25 @@ foreach net [$block getNets] {
   utl::info FLW 63 "eco: [$net getName] ([llength $loads] loads, [format %.1f $worst] ps) split, [llength $far] loads onto $name"
   incr splits
 }
+
+# CLOCK LEAVES
+# A leaf already swapped to SLVT that still reads over 63 ps at SS at its
+# clock pins takes a BUFx12f. On the port of dfb6602 the swapped
+# clkbuf_leaf_6 drove 20 flops spread over 34 by 14 um and read 61.9 ps at TT
+# at sign-off against 60 ps. The larger leaf moves, so its nets are routed
+# again.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} continue
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set slew [get_property [get_pins [$term getName /]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= 63} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  lappend eco_nets $net [[$inst findITerm A] getNet]
+  utl::info FLW 64 "eco: [$inst getName] to BUFx12f_ASAP7_75t_SL, [format %.1f $worst] ps at its clock pins"
+}
