@@ -267,3 +267,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers, routing and DRC pass
      - 46,163 cells, 6,828.7 um2, 57.8%
      - Port sign-off, section Port with chains by clock leaf and delay cells
+   * - port
+     - 15 (the routing of run 14; ECO of 36f8157 with the SLVT leaf at BUFx12f, 6 nets routed in two rounds)
+     - final and sign-off: SIGNOFF PASS
+     - +9.0 ps (sign-off, SS)
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - 0 router markers, routing and DRC pass
+     - 46,163 cells, 57.8%
+     - Port sign-off, section Port with chains by clock leaf and delay cells

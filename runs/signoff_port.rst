@@ -209,3 +209,36 @@ The port of the fourth clean run (routed at dfb6602, runs record make signoff fr
      - 46,163, 57.8%, 9.15%
 
 ``make clock-slew-port`` reads the same 61.9 ps at TT (68.6 ps at SS). The 10 pins hang on ``clkbuf_leaf_6_core_clk_regs``, the leaf that the ECO already takes to SLVT (72.8 ps at SS on the routed extraction before the swap), and whose 20 flops spread over 34 by 14 um here, beyond the 30 um diameter that the tree's clustering asks for. In the signed-off port the same swap took its leaf from 60.3 to 58.0 ps at TT. A lower threshold for the swap (1c0d7dd, reverted) changed nothing, so the leaf needs a lighter load from the tree stage or a stronger buffer, which the ECO would have to route. The IR drop and the register skew now stand close to their limits, which the smaller port with fewer, later-clocked hold cells explains only in part; this was not examined further. The ``--record`` of a failing run is not kept, so ``runs/signoff.csv`` still holds the figures of e6836f3.
+
+The ECO of 36f8157 takes an SLVT clock leaf that still reads over 63 ps at SS to a BUFx12f (``flow/port/eco.tcl``)::
+
+   [INFO FLW-0060] eco: clkbuf_leaf_6_core_clk_regs to BUFx8_ASAP7_75t_SL, 72.8 ps at its clock pins
+   [INFO FLW-0064] eco: clkbuf_leaf_6_core_clk_regs to BUFx12f_ASAP7_75t_SL, 68.6 ps at its clock pins
+   [INFO FLW-0030] eco: 3 cells new, resized or moved, 6 nets to route again
+
+Its 6 nets routed clean in the second round of the ECO route. The same clone, updated to 2bf558e (the pending row of the clock-pin slew taken out), then ran ``signoff run signoff/port.toml -j 12 --record`` on the port so finished (790 s)::
+
+   PASS  clocks       16 of 16 items passed, 510 s
+   SIGNOFF PASS port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed at dfb6602, finished at 36f8157
+   * - setup, func, SS / TT / FF
+     - +9.0 / +120.7 / +173.5 ps
+   * - hold, func, SS / TT / FF
+     - +30.4 / +18.1 / +7.8 ps
+   * - setup and hold, scan_shift
+     - setup +465.1 ps at SS, hold as func
+   * - slew, worst at SS / TT / FF
+     - 304.9 / 289.1 / 301.0 ps, against 320 ps
+   * - clock-pin slew at TT
+     - 46.6 ps (``u_wheel_control.deadline[0][215]_reg/CLK``), against 60 ps
+   * - port register skew at SS / TT / FF
+     - 38.2 / 39.9 / 41.1 ps, against 42.7 ps
+   * - IR drop, VDD / VSS
+     - 0.386% / 0.284%, against 0.4%
+
+``runs/signoff.csv`` holds this run's figures. The first whole run on this port (``--record`` at 36f8157) passed every check and failed only because the pending row of the clock-pin slew no longer failed. The make signoff of dfb6602 itself did not reach this port: it was finished by hand, in its clone, at 22a1419 and again at 36f8157, which rebuilt only the ECO and later stages.
