@@ -275,5 +275,5 @@ Each row is one run of the flow that decided something. The records beside this 
      - +7.8 ps (FF)
      - 0
      - 0 router markers, routing and DRC pass
-     - 46,163 cells, 57.8%
+     - 46,163 cells, 57.8% (``make metrics-port`` on the final of 22a1419, one leaf smaller)
      - Port sign-off, section Port with chains by clock leaf and delay cells

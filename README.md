@@ -8,12 +8,12 @@ The specification is `doc/plan.rst` (structure, pipeline, sizes, floorplan, budg
 
 ## Status
 
-The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: `signoff run signoff/port.toml` gives SIGNOFF PASS on it (`make signoff-port-built`, runs record Port sign-off, section Port sign-off passes). Since 8e54d05 the port's clock stage builds a smaller port (below), and no port built so has passed sign-off yet. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's DRC has not run on any top. The figures in the table below name the run that made each.
+The port `rtx_port` is signed off: `signoff run signoff/port.toml -j 12 --record` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished by hand in its clone at 36f8157 (runs record Port sign-off, section Port with chains by clock leaf and delay cells). The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's DRC has not run on any top. The figures in the table below name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
 - The clean-checkout runs of 4d672af and dfb6602 reached the port's routed views in 77 and 79 minutes and the top's detailed routing, and both stopped in the port's ECO route, on 2 and 4 checker markers (runs record make signoff from a clean checkout).
-- The port of dfb6602, finished by hand at 22a1419, fails sign-off only on clock-pin slew: 61.9 ps at TT at 10 pins against 60 ps. Its setup is +8.7 ps at SS and hold +6.2 ps at FF, with 46,163 cells at 57.8% (runs record Port sign-off, section Port with chains by clock leaf and delay cells).
+- The port of dfb6602, finished by hand at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passes with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT, with 46,163 cells at 57.8%.
 - The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, and routed and finished the port reads 57.8% against the plan's 54% (runs record Port hold buffers).
 - The top's strip branches, which clock the tx clamp enables, come out 35 to 233 ps late on the extraction, although its tree stage counts each within 11 ps, and the top's ECO then has 855 nets to route (runs record Top strip branches on the routes of 4d672af).
 - The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
@@ -25,11 +25,11 @@ Where the build stands, each point with its record in `runs/`:
 | west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency`, `.ci/run` in a clean clone at 2098e17 with an empty HOME (12 of 12, 1,174 s beside a routing run) |
 | slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run |
 | line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster`, same run |
-| port setup slack, extracted, func | no negative slack | SS +7.5 ps, TT +141.4 ps, FF +200.8 ps | `make signoff-port-built THREADS_port=7 SIGNOFF_CORES=6` at e6836f3 (`signoff run signoff/port.toml -j 6`) on the port routed at c443f37 and finished with the ECO of e6836f3: **SIGNOFF PASS port**, 29 checks passed |
-| port hold slack, extracted, func | no negative slack | SS +18.7 ps, TT +8.8 ps, FF +5.1 ps | same run |
-| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 33.6 ps at SS, 28.1 ps at FF; clock-pin slew 58.0 ps at TT (`make clock-slew-port` agrees) | same run |
-| port slew | 320 ps | worst 284.1 ps at SS, 271.4 ps at FF | same run |
-| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.27%, VSS 0.28% | same run |
+| port setup slack, extracted, func | no negative slack | SS +9.0 ps, TT +120.7 ps, FF +173.5 ps | `signoff run signoff/port.toml -j 12 --record` at 2bf558e on the port routed in the clean run of dfb6602 and finished at 36f8157: **SIGNOFF PASS port**, 27 checks passed |
+| port hold slack, extracted, func | no negative slack | SS +30.4 ps, TT +18.1 ps, FF +7.8 ps | same run |
+| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 38.2 ps at SS, 41.1 ps at FF; clock-pin slew 46.6 ps at TT | same run |
+| port slew | 320 ps | worst 304.9 ps at SS, 301.0 ps at FF | same run |
+| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.39%, VSS 0.28% | same run |
 | top setup slack, extracted, port views | no negative slack | passes in every mode and corner (SS +6.4 ps, TT +120.0 ps, FF +180.1 ps) | `signoff run signoff/cluster.toml -j 10 --only clocks,electrical,routing,slack` at 6490765 on the top routed at a19dc12 and finished from its first ECO (made on the port's views of 5029ba3), timed on the port's final views of e6836f3; not a sign-off candidate, since its ECO read earlier views than its finish |
 | top hold slack, extracted, port views | no negative slack | SS +9.9 ps, TT +7.7 ps; FF -7.4 ps at 62 endpoints (the ports' acknowledgment inputs), every mode | same run |
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass at every corner; clock-pin slew 48.2 ps at TT | same run |
@@ -39,7 +39,7 @@ Where the build stands, each point with its record in `runs/`:
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
 | port utilization and cells, final | 54% planned | 57.8%, 46,163 standard cells on the port routed at dfb6602 and finished at 22a1419 (59.5% and 52,218 on the signed-off port of e6836f3); not met (`signoff/pending`, port_utilization) | `make metrics-port` in the clone of the fourth clean run |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
-| SLVT share of cells | at most 28% per level | port 7.95% (`make metrics-port` on the port finished at e6836f3), top 0% on the second build (LVT and RVT only) | same runs |
+| SLVT share of cells | at most 28% per level | port 9.15% (`make metrics-port` on the port finished at 22a1419), top 0% on the second build (LVT and RVT only) | those runs |
 | clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
 | scan shift through every chain | pass | pass on the final netlists of both levels, and the faulty copies fail | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
 | no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
