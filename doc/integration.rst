@@ -334,7 +334,7 @@ Estimates
 Open items
 ----------
 
-The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: ``signoff run signoff/port.toml -j 6`` gives SIGNOFF PASS on it (runs record Port sign-off, section Port sign-off passes). From 8e54d05 the port's clock stage orders its scan chains by clock leaf and takes delay cells for hold, and no port built so has been signed off. The top is not signed off, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
+The port is signed off: ``signoff run signoff/port.toml -j 12 --record`` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished at 36f8157, whose clock stage orders the scan chains by clock leaf and takes delay cells for hold (runs record Port sign-off, section Port with chains by clock leaf and delay cells). The top is not signed off, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ The port routed at c443f37 and finished with the ECO of e6836f3 is signed off: `
    * - ``handoff_timing_model``
      - With the early libraries the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges; from 173b923 they are written with the top's clock-pin slew.
    * - ``port_utilization``
-     - 59.5% of the port's core against the plan's 54%. Chains by clock leaf and delay cells for hold take the routing stage to about 56.5% (runs record Port hold buffers), not yet built to the end.
+     - 57.8% of the port's core (46,163 cells) on the signed-off port, against the plan's 54% (runs record Port hold buffers).
    * - ``cluster_mutants``
      - Not run in CI. A separate run (``--only mutants``) gave 27 of 30 and 18 of 20.
    * - top DRC and LVS
