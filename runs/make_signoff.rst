@@ -405,7 +405,7 @@ The port's routing stage read setup +5.8 ps and hold +14.9 ps on the global rout
 
    [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in build/flow/port/5_eco_check.rpt (child process exited abnormally)
 
-So the port had no final database, and the run was stopped 127 minutes in, once the top's detailed routing had ended (0 markers, 33 minutes). The top's routing stage had read setup -102.0 ps and hold +11.6 ps after its repair round. From 22a1419 the ECO repairs slew with a margin of 3%.
+So the port had no final database, and the run was stopped 127 minutes in, once the top's detailed routing had ended (0 markers, 33 minutes). The top's routing stage had read setup -102.0 ps and hold +11.6 ps after its repair round. From 22a1419 the ECO repairs slew with a margin of 3%. In the same clone the port was then finished by hand from its routed database, at 22a1419 and at 36f8157, and signed off (runs record Port sign-off, section Port with chains by clock leaf and delay cells); those steps are not part of this run's timeline.
 
 Plan of the hierarchical run
 ----------------------------
