@@ -219,7 +219,7 @@ Port
 
 The four macros take 4,716 um2. A port has about 7,400 flops (FIFO 2,300, flit pipeline 1,750, wheel timers and vectors 2,800, windows, picker and ring about 550), and its cells came to 5,000 um2 at synthesis. With scan flops, the clock tree and repair we expected about 6,100 um2 after routing. At 54% utilization the core is then (4,716 + 6,100) / 0.54, about 20,000 um2, so the core is 209.5 x 96.1 um (20,139 um2) inside a die of 211.7 x 98.3 um. This outline was fixed from the first placement (runs record Port placement, section Core size).
 
-The 54% is not met. The signed-off port holds 6,828.7 um2 of standard cells and reads 57.8% (``make metrics-port``, runs record Port hold buffers, section Routed and finished). Its clock stage orders each scan chain again by clock leaf and repairs hold with the kit's delay cells, which took the hold cells from 10,431 (760.4 um2) on the second build to 3,719 (337.5 um2). Resizing on paths with slack recovered 19 um2 only. The rest of the gap lies in sequential and logic area, 2,834 and 2,820 um2, which the estimate of 6,100 um2 did not provide for.
+The 54% is not met. The signed-off port holds 6,828.7 um2 of standard cells and reads 57.8% (``make metrics-port``, runs record Port hold buffers, section Routed and finished). Its clock stage orders each scan chain again by clock leaf and repairs hold with the kit's delay cells, which took the hold cells from 10,431 (760.4 um2) on the second build to 3,719 (337.5 um2). Resizing on paths with slack recovered 19 um2 only. From the 5,240.7 um2 of synthesis the port grows by 1,588 um2, where the estimate allowed about 1,100: scan flops 566.5, the clock tree and its gate copies 543, hold cells 337.5 and repair buffers 277 um2, with logic 145 um2 smaller after placement.
 
 Macros keep R0 or MY so that their M4 pins stay on track, each facing the logic it serves. From west to east: ingress, ring and scan logic, payload A (MY, pins east), the datapath channel with the FIFO and the SRAM input registers, payload B (R0, pins west), the header and wheel macros stacked (MY, pins east), then the acked bitmap, picker and tx register at the east edge. Flits enter on the west edge, flits leave and acknowledgments enter on the east edge. The port routes on M1 to M6 with its power pins on M6.
 
