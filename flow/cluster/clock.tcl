@@ -14,12 +14,14 @@ set dbu [$block getDbUnitsPerMicron]
 # their clock pins leave the clock while the tree is built.
 set strip_edge [[[$block findInst u_port0] getBBox] xMax]
 set strip_clocks {}
+set strip_flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   lassign [$inst getLocation] x y
   if {$x < $strip_edge} continue
   set term [$inst findITerm CLK]
   lappend strip_clocks [list $term [[$term getNet] getName] $y]
+  dict set strip_flops [$inst getName] 1
   $term disconnect
 }
 utl::info FLW 23 "clock: [llength $strip_clocks] clock pins in the east strip held off the tree"
@@ -131,6 +133,7 @@ proc register_mean {clock} {
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $::blocks} continue
+    if {[dict exists $::strip_flops [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} continue
     set arrival [pin_arrival $pin]
     if {$arrival eq ""} continue
     set sum [expr {$sum + $arrival}]
@@ -282,6 +285,14 @@ foreach item $strip_clocks {
   lassign $item term root y
   dict lappend groups [list $root $y] $term
 }
+# The clock wires of the branches are estimated as the extraction of the
+# routed top of 4d672af read its four crossings: 28.4 to 31.9 ohm/um and 0.110
+# to 0.125 fF/um, against 19.3 ohm/um for the M5 estimate of the tree. With
+# these figures a balance of the branches on the tree's database found what
+# the ECO later found on the extraction within 15 ps. The rest of the stage
+# keeps the M5 estimate.
+set_wire_rc -clock -resistance 2.90e-02 -capacitance 1.15e-01
+estimate_parasitics -placement
 set index 0
 dict for {key terms} $groups {
   lassign $key root y
@@ -306,11 +317,17 @@ dict for {key terms} $groups {
   # rather than the root net, which it would stretch across half the die
   # (346 ps at the pin at SS with two branches on it). A port's own leaf net is
   # no tap, so that no branch loads a port's clock pin.
-  set target [register_mean [get_clocks $root]]
+  #
+  # The registers' mean is read again at each step. Read once with the new
+  # branch hung on the root net, whose load delayed the whole register tree,
+  # it stood 27.1 ps later than after the tap, and the branches of the fourth
+  # clean run were left 7 to 153 ps late; a tap on the register tree's own
+  # nets moves the mean as well (by 20 ps on clknet_0_core_clk).
   set tap_headroom 50e-12
   set sink [get_pins [[lindex $terms 0] getName /]]
   set tap [$block findNet $root]
   for {set pass 0} {$pass < 4} {incr pass} {
+    set target [register_mean [get_clocks $root]]
     set branch [expr {[pin_arrival $sink] - [pin_arrival [get_pins clkbuf_strip_${index}_spine/A]]}]
     set best ""
     foreach net [$block getNets] {
@@ -331,15 +348,22 @@ dict for {key terms} $groups {
   }
   set head $spine_buffer
   for {set count 0} {$count < 20} {incr count} {
+    set target [register_mean [get_clocks $root]]
     if {[pin_arrival $sink] > $target - 12e-12} break
     set head [delay_ahead $head clkbuf_strip_${index}_delay_$count]
     detailed_placement
     estimate_parasitics -placement
   }
+  set target [register_mean [get_clocks $root]]
   utl::info FLW 24 "clock: strip branch $index at [format %.1f [expr {$y / double($dbu)}]] um on [$tap getName] with $count delay buffers, [format %.1f [expr {([pin_arrival $sink] - $target) * 1e12}]] ps from the registers' mean"
   incr index
 }
 detailed_placement
+estimate_parasitics -placement
+dict for {key terms} $groups {
+  utl::info FLW 65 "clock: strip flops at [format %.1f [expr {[lindex $key 1] / double($dbu)}]] um [format %.1f [expr {([pin_arrival [get_pins [[lindex $terms 0] getName /]]] - [register_mean [get_clocks [lindex $key 0]]]) * 1e12}]] ps from the registers' mean with every branch built"
+}
+set_wire_rc -clock -layer M5
 
 # BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
