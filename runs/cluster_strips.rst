@@ -59,4 +59,46 @@ The ECO's strip balance was moved into ``flow/cluster/trunk.tcl`` as ``balance_s
 
 With the clock wires read at the extraction's figures, the routing stage finds within 15 ps, and one buffer, what the ECO finds on the extraction. Both runs of that stage then stopped in the repair on the global routes. In the first, the repair upsized an AND2 of port 3's tx enable, which stands FIRM beside its neighbour, and legalization failed (DPL-0033). With the FIRM cells held from resizing, the repair then failed to buffer a net of port 2's tx enable (RSZ-3006). Neither is in the flow: the routing stage balances only the trunk, as before, and the strips remain for the ECO.
 
-Open: a routing stage that balances the strips with the calibrated clock wires and repairs around the FIRM clamp enables, and the reason for the tree stage's early reading.
+Cause of the early reading
+--------------------------
+
+The tree stage was run again at 4 threads in a scratch folder (``LEVEL=cluster openroad flow/cluster/clock.tcl``) on the placement of the fourth clean run (dfb6602) and its port's clock-tree views, with probes that read every branch after each one was built. The first probe, right after branch 0, read its strip flops at 751.0 ps against a registers' mean of 723.7 ps, while the stage had just reported the branch 0.2 ps from the mean. A second probe printed the target beside the mean::
+
+   [INFO FLW-0902] target root core_clk clocks core_clk target 750.8 n 1686 ...
+
+The branch loop read its target once, right after it had hung the new branch's spine buffer on the root net ``core_clk``. That buffer and its wire loaded the root, which drives the register tree, so the whole register tree read 27.1 ps late, and the target with it. The tap search then moved the branch onto a trunk node, the registers came back to 723.7 ps, and the loop went on adding delay buffers up to the stale target. Branches tapped on the register tree's own nets moved the mean by 4 ps (``clknet_1_1_0_core_clk``) and 20 ps (``clknet_0_core_clk``) as well, which the target did not follow either. The arrival reads themselves were sound: read again with ``sta::delays_invalid`` and with fresh pin handles they gave the same figures.
+
+From ebf915a the tree stage reads the registers' mean again at each step of the tap search and of the delay loop, leaves the strip flops out of the mean, and estimates the clock wires during the strip section at 29.0 ohm/um and 0.115 fF/um, the extraction's figures for the crossings. The same scratch run on the same placement, with these changes except that the strip flops still counted in the mean (their names were compared in two spellings; ebf915a compares them as the database spells them, a difference of about 1 ps), then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - before (dfb6602): tap, delay buffers, reported
+     - before: after all branches, after repair (M5 estimate)
+     - from ebf915a: tap, delay buffers, after all branches
+     - from ebf915a: after repair (M5 estimate)
+   * - 0
+     - ``clkbuf_trunk_0_1_net``, 11, +0.2 ps
+     - +7.2 ps
+     - ``clkbuf_trunk_0_1_net``, 10, -8.7 ps
+     - +4.3 ps
+   * - 1
+     - ``clknet_1_1_0_core_clk``, 2, -1.9 ps
+     - +49.5 ps
+     - ``clkbuf_trunk_0_1_net``, 10, -5.9 ps
+     - +6.8 ps
+   * - 2
+     - ``clknet_0_core_clk``, 5, +10.7 ps
+     - +98.9 ps
+     - ``clkbuf_trunk_0_0_net``, 10, -8.7 ps
+     - +4.4 ps
+   * - 3
+     - ``clkbuf_trunk_0_0_net``, 17, -2.4 ps
+     - +153.3 ps
+     - ``clkbuf_trunk_0_0_net``, 10, -6.3 ps
+     - +6.3 ps
+
+The registers' mean after the repair was 742.0 ps before and 722.5 ps from ebf915a, since no branch loads the register tree any more. The routing stage on that tree (same scratch folder, routed port views of dfb6602) read setup -190.9 ps and hold -180.3 ps before its repair and -95.2 ps and +12.3 ps after it, against -191.8/-180.3 and -102.0/+11.6 ps in the fourth clean run. Its worst setup paths still end at ``port7_tx_data``, launched by the tx enable of port 7 at 938.9 ps against 813.9 ps at the reference register; that stage estimates clock wires at the platform's figure (51.4 ohm/um), under which the four strips read 934.0 to 939.9 ps against a registers' mean of 784.2 ps. Whether the branches hold on the extraction is read by the ECO stage of the clean run of ebf915a.
+
+Open: a routing stage that balances the strips and repairs around the FIRM clamp enables is not needed if the tree's branches hold on the extraction; the clean run of ebf915a decides it.

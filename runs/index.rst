@@ -277,3 +277,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers, routing and DRC pass
      - 46,163 cells, 57.8% (``make metrics-port`` on the final of 22a1419, one leaf smaller)
      - Port sign-off, section Port with chains by clock leaf and delay cells
+   * - cluster
+     - 12 (tree stage of ebf915a in a scratch folder on the placement of the clean run of dfb6602: registers' mean read at each step, clock wires of the strip section at the extraction's figures; routing stage on the routed port views of dfb6602)
+     - global routing, after its repair
+     - -95.2 ps (``port7_tx_data``, on the global routes)
+     - -0.80 ns
+     - +12.3 ps (FF, global routes)
+     - 0
+     - not run
+     - strip branches 4.3 to 6.8 ps from the registers' mean after the tree's repair, against 7.2 to 153.3 ps
+     - Top strip branches on the routes of 4d672af, section Cause of the early reading
