@@ -285,18 +285,40 @@ foreach item $strip_clocks {
   lassign $item term root y
   dict lappend groups [list $root $y] $term
 }
-# The clock wires of the branches are estimated as the extraction of the
-# routed top of 4d672af read its four crossings: 28.4 to 31.9 ohm/um and 0.110
-# to 0.125 fF/um, against 19.3 ohm/um for the M5 estimate of the tree. With
-# these figures a balance of the branches on the tree's database found what
-# the ECO later found on the extraction within 15 ps. The rest of the stage
-# keeps the M5 estimate.
-set_wire_rc -clock -resistance 2.90e-02 -capacitance 1.15e-01
+# The branches are built on the clock wires as the extraction reads them
+# (clock_wire_rc), and the rest of the stage keeps the M5 estimate. On the M5
+# estimate the registers' mean stood 54 ps later than on the extraction.
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 estimate_parasitics -placement
+
+# Each crossing runs through the port channel nearest its flops, since the
+# ports block M1 to M6 and M7 runs vertically. Placed at the flops' height,
+# the spine buffer left the router a detour of about 100 um down to the
+# channel and back that the estimate did not see, and the crossings read 64 to
+# 109 ps on the extraction against 68 ps estimated.
+set channels {}
+set port_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+# Only the channels between two ports: the end channel below port 7 lay
+# 109 um from the nearest trunk node, and its branch was hung on the root
+# net, which delayed the registers by about 60 ps.
+foreach lower [lrange $port_boxes 0 end-1] upper [lrange $port_boxes 1 end] {
+  lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+}
+proc nearest_channel {y} {
+  set best ""
+  foreach channel $::channels {
+    if {$best eq "" || abs($channel - $y) < abs($best - $y)} { set best $channel }
+  }
+  return $best
+}
 set index 0
 dict for {key terms} $groups {
   lassign $key root y
-  set spine_buffer [place_buffer clkbuf_strip_${index}_spine $spine_edge $y]
+  set channel_y [nearest_channel $y]
+  set spine_buffer [place_buffer clkbuf_strip_${index}_spine $spine_edge $channel_y]
   set xs [lmap term $terms {lindex [[$term getInst] getLocation] 0}]
   set strip_buffer [place_buffer clkbuf_strip_$index [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] $y]
   [[$spine_buffer findITerm Y] getNet] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
@@ -308,7 +330,7 @@ dict for {key terms} $groups {
   detailed_placement
   estimate_parasitics -placement
 
-  # The tap is the latest tree buffer within 100 um of the flops' height that
+  # The tap is the latest tree buffer within 100 um of the spine buffer that
   # leaves room for two delay buffers ahead of the branch, and delay buffers
   # make up the rest. That room lets the ECO move a branch either way. Two
   # branches tapped without it sat 13.8 and 15.4 ps from the mean here but
@@ -335,11 +357,12 @@ dict for {key terms} $groups {
       if {[string first $root [$net getName]] < 0 && !($root eq "core_clk" && [regexp {^clkbuf_trunk_} [$net getName]])} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match *BUF* [[[$driver getInst] getMaster] getName]]} continue
-      if {abs([lindex [[$driver getInst] getLocation] 1] - $y) > 100 * $dbu} continue
+      if {abs([lindex [[$driver getInst] getLocation] 1] - $channel_y) > 100 * $dbu} continue
       set arrival [pin_arrival [get_pins [$driver getName /]]]
       if {$arrival eq "" || $arrival + $branch > $target - $tap_headroom} continue
       if {$best eq "" || $arrival > [lindex $best 0]} { set best [list $arrival $net] }
     }
+    if {$best eq "" && $pass == 0} { utl::error FLW 66 "clock: strip branch $index finds no tap within 100 um of its spine buffer" }
     if {$best eq "" || [lindex $best 1] eq $tap} break
     set tap [lindex $best 1]
     [$spine_buffer findITerm A] disconnect

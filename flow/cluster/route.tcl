@@ -12,10 +12,26 @@ set repair_rounds {{5 15}}
 # from their place against the views' 305.0 ps (the tree had counted
 # 360.5 ps), and the 2 delay buffers put at the trunk's root moved the ports'
 # clock pins by 12.8 ps once routed.
+# The trunk is measured on the platform's clock estimate. On it this stage put
+# 2 delay buffers at the trunk's root for a gap of 49.5 ps, and the ECO then
+# read the port pins 12.9 ps past their place on the extraction of ebf915a,
+# within half a stage. On the clock wires of the tree's strip branches
+# (clock_wire_rc) the trunk of the next tree read 73.9 ps and took 3 buffers.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 source flow/cluster/trunk.tcl
-balance_trunk [register_mean] route
+set register_arrival [register_mean]
+balance_trunk $register_arrival route
+
+# STRIP BRANCHES
+# The tree balanced each strip branch on the registers. Delay buffers at the
+# trunk's root delay every branch tapped below it, and delay buffers at the
+# register tree's root delay the registers, so each branch takes the same
+# number of delay buffers off or on, read as branches at the registers' mean.
+# Left alone, the 2 buffers at the trunk's root put the branches of ebf915a
+# about 50 ps late on the extraction.
+set strip_count [llength [strip_arrivals]]
+balance_strips $register_arrival [lrepeat $strip_count $register_arrival] route
 # The estimate again, so that no net that the buffers changed is left marked
 # invalid for the repair on global routes (EST-0104).
 estimate_parasitics -placement

@@ -49,3 +49,14 @@ set clock_pins {core_clk ring_clk core_rst_n ring_rst_n}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK WIRES
+# Clock wires estimated per um as the extraction reads them. On the routed top
+# of ebf915a the four strip crossings, each routed about 321 um (219 um across
+# the column and about 51 um down to the port channel below its flops and
+# back, as their routing guides show), read 6.2 to 7.0 kohm and 24.2 to
+# 27.6 fF (19.3 to 21.8 ohm/um, 0.075 to 0.086 fF/um). The tree's M5 estimate takes 0.172 fF/um,
+# under which the registers' mean read 723.7 ps against 669.4 ps on the
+# extraction; at 0.115 fF/um it read 690.3 ps, so the extraction lies where
+# the capacitance is about 0.08 fF/um.
+set clock_wire_rc {2.06e-02 8.1e-02}

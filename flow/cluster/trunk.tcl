@@ -101,6 +101,11 @@ proc balance_trunk {register_arrival stage} {
   global block step insertion trunk_root register_root buffers delayed gap
   set gap [expr {$register_arrival - $insertion - [port_pins_mean]}]
   set buffers [expr {int(round(abs($gap) / $step))}]
+  # On the extraction a buffer goes in only when it takes at least a third of
+  # a stage off the gap, since each one there costs a hold repair with 15 ps
+  # of margin over the whole top: for a gap of 12.9 ps one buffer of 24.4 ps
+  # brought 135 hold buffers (ECO of ebf915a, scratch run).
+  if {$stage eq "eco"} { set buffers [expr {int(floor(abs($gap) / $step + 1.0 / 3))}] }
   set ahead [expr {$gap > 0 ? $trunk_root : $register_root}]
   set delayed [$ahead getName]
   lassign [$ahead getLocation] x y

@@ -53,6 +53,34 @@ if {[file exists flow/$::env(LEVEL)/eco_vt.tcl]} {
   source flow/$::env(LEVEL)/eco_vt.tcl
 }
 
+# SLEW BY VT
+# A driver whose loads read over the slew limit on the extraction takes the
+# next faster Vt of its own size where the level reads that Vt's library,
+# which keeps its pins and wires. On the port of ebf915a two such nets (335.8
+# and 329.9 ps against 320 ps, driven by a BUFx2 and a BUFx3 in LVT) took a
+# buffer each, whose nets then had to be routed against held wires.
+set slew_swaps 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [get_pins [$term getName /]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $max_slew_ps} continue
+  set faster ${base}[dict get {R L L SL} $vt]
+  if {[llength [get_lib_cells -quiet */$faster]] == 0} continue
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  utl::info FLW 67 "eco: [$inst getName] to $faster, [format %.1f $worst] ps at its loads"
+  incr slew_swaps
+}
+utl::info FLW 68 "eco: $slew_swaps drivers swapped in Vt for slew"
+
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
@@ -81,18 +109,19 @@ if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
 # over it once more.
 read_extraction
 
-# What the Vt swaps left is repaired with new and resized cells.
-# The slew margin is small, because every buffer has to be routed against
-# held wires: on the port of dfb6602 a margin of 10% took 4 nets between 288
-# and 305 ps, under the 320 ps limit, and their 10 nets did not route clean in
-# six rounds.
+# What the Vt swaps left is repaired with new and resized cells, without
+# margin: the flow's timing of the finished port read the same slack as
+# sign-off (setup +9.0 ps and hold +30.4 ps at SS on the port finished at
+# 36f8157), and every new cell has to be routed against held wires. On the
+# port of dfb6602 a slew margin of 10% took 4 nets between 288 and 305 ps,
+# under the 320 ps limit, and their 10 nets did not route clean in six rounds;
+# on the port of ebf915a a setup margin of 5 ps put 2 buffers on paths at
+# +3.4 ps, and its 9 nets left 5 markers after six rounds.
 if {![info exists eco_slew_repair] || $eco_slew_repair} {
-  repair_design -slew_margin 3 -cap_margin 10
+  repair_design -slew_margin 0 -cap_margin 10
 }
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
-# The extraction is the one that sign-off reads, so a hold margin of 5 ps is
-# enough, and fewer hold buffers have to be routed against held wires.
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_buffer_removal
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while the

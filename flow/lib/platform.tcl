@@ -2,6 +2,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+# The slew limit of the kit's Liberty (default_max_transition), in ps
+set max_slew_ps 320.0
 
 array set vt_tag {LVT L RVT R SLVT SL}
 array set corner_process {slow SS typical TT fast FF}
