@@ -101,4 +101,57 @@ From ebf915a the tree stage reads the registers' mean again at each step of the 
 
 The registers' mean after the repair was 742.0 ps before and 722.5 ps from ebf915a, since no branch loads the register tree any more. The routing stage on that tree (same scratch folder, routed port views of dfb6602) read setup -190.9 ps and hold -180.3 ps before its repair and -95.2 ps and +12.3 ps after it, against -191.8/-180.3 and -102.0/+11.6 ps in the fourth clean run. Its worst setup paths still end at ``port7_tx_data``, launched by the tx enable of port 7 at 938.9 ps against 813.9 ps at the reference register; that stage estimates clock wires at the platform's figure (51.4 ohm/um), under which the four strips read 934.0 to 939.9 ps against a registers' mean of 784.2 ps. Whether the branches hold on the extraction is read by the ECO stage of the clean run of ebf915a.
 
-Open: a routing stage that balances the strips and repairs around the FIRM clamp enables is not needed if the tree's branches hold on the extraction; the clean run of ebf915a decides it.
+Branches on the extraction of ebf915a
+-------------------------------------
+
+The scratch tree of ebf915a (same figures as the tree stage of the fifth clean run) was routed in the same scratch folder (detailed routing 55 minutes at 4 threads) and put through the ECO stage at 4 threads on the port's final views of the fourth clean run. The ECO read::
+
+   [INFO FLW-0034] eco: port pins -12.9 ps from the registers' mean less the view's insertion of 305.9 ps; 1 delay buffers of 24.4 ps ahead of clkbuf_0_core_clk
+   [INFO FLW-0032] eco: strip branch 0 was 58.2 ps from the registers' mean with 10 delay buffers of 24.4 ps; change of -2
+   [INFO FLW-0032] eco: strip branch 1 was 96.0 ps from the registers' mean with 10 delay buffers of 24.6 ps; change of -4
+   [INFO FLW-0032] eco: strip branch 2 was 34.7 ps from the registers' mean with 10 delay buffers of 24.3 ps; change of -1
+   [INFO FLW-0032] eco: strip branch 3 was 33.3 ps from the registers' mean with 10 delay buffers of 24.7 ps; change of -1
+   [INFO RSZ-0032] Inserted 135 hold buffers.
+   [INFO FLW-0030] eco: 189 cells new, resized or moved, 352 nets to route again
+   [INFO FLW-0039] eco: 132 more nets lost their wires in incremental global routing, 484 nets to route
+
+Each branch was read in parts on the tree stage's database (with the strip section's clock wires) and on the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tree stage
+     - extraction
+   * - registers' mean
+     - 690.3 ps
+     - 669.4 ps
+   * - tap on the trunk
+     - 283.2 to 284.9 ps
+     - 325.6 to 341.3 ps, behind the routing stage's 2 delay buffers of 25.3 ps at the trunk's root
+   * - chain of 10 delay buffers
+     - 242.3 to 243.2 ps
+     - 243.1 to 246.9 ps
+   * - crossing, spine buffer output to strip buffer input
+     - 68.0 to 68.5 ps
+     - 84.5, 109.0, 75.2 and 63.9 ps
+   * - strip buffer to flops
+     - 55.3 ps
+     - 54.2 to 64.7 ps
+
+Three causes, in order of size:
+
+- The routing stage's 2 delay buffers ahead of the trunk's root delay every branch tapped below it by about 50 ps, and nothing took them back before routing.
+- The crossings were estimated at 219 um straight across the port column, but the ports block M1 to M6 and M7 runs vertically, so the router took each crossing about 51 um down to the channel below its flops and back (their routing guides run at 311.2, 209.8, 107.2 and 4.0 um against flops at 362.3, 259.7, 157.1 and 54.5 um): about 321 um. The extraction's 6.2 to 7.0 kohm and 24.2 to 27.6 fF are 19.3 to 21.8 ohm/um and 0.075 to 0.086 fF/um over that length, so the figures of 28.4 to 31.9 ohm/um used for the strip section of ebf915a were the detour divided by the straight length.
+- The registers read 20.9 ps earlier on the extraction than on that estimate. On the M5 estimate (0.172 fF/um) they read 723.7 ps and at 0.115 fF/um 690.3 ps, which puts the extraction near 0.08 fF/um, the crossings' own figure.
+
+The trunk's 1 delay buffer for a gap of 12.9 ps, about half a stage, brought the ECO's hold repair with 15 ps of margin and its 135 hold buffers.
+
+From 4eaf8ba:
+
+- each spine buffer stands at the height of the channel between two ports nearest its flops, so that the crossing's estimate is its route, and the strip section estimates clock wires at 20.6 ohm/um and 0.081 fF/um (``clock_wire_rc`` of the top's setup);
+- a branch that finds no tap on the trunk within 100 um stops the stage (FLW-0066); with the end channel below port 7 allowed, the branch at 54.5 um found none and was hung on the root net, which delayed the registers by about 60 ps, so only channels between two ports are used;
+- the routing stage gives each strip chain below the trunk's new delay buffers as many buffers back (FLW-0032 with the trunk's own shift), and measures the trunk on the platform's estimate as before, since on the strip section's clock wires the trunk read 73.9 ps and would have taken 3 buffers;
+- the ECO puts a delay buffer at the trunk only when it takes at least a third of a stage off the gap.
+
+On the same placement the tree stage of 4eaf8ba (scratch run, 6 threads) gave each branch 11 or 12 delay buffers, all on trunk nodes, and read them -6.2 to +6.7 ps from the registers' mean with every branch built; its routing stage took 2 buffers from each chain for the trunk's 2 and read setup -121.1 ps and hold +12.9 ps after its repair, on the global routes. Whether that holds on the extraction is read by the ECO of the scratch run and of the clean run of 4eaf8ba.

@@ -287,3 +287,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - strip branches 4.3 to 6.8 ps from the registers' mean after the tree's repair, against 7.2 to 153.3 ps
      - Top strip branches on the routes of 4d672af, section Cause of the early reading
+   * - cluster
+     - 13 (the scratch tree of ebf915a routed in its scratch folder, ECO stage on the port's final views of dfb6602)
+     - ECO stage before its route
+     - -58.7 ps on the extraction before the ECO's changes
+     - -17.2 ns
+     - -11.2 ps (FF, extraction)
+     - 0 after global routing
+     - 0 router markers after detailed routing
+     - strip branches 33.3 to 96.0 ps late; 189 cells changed and 484 nets to route
+     - Top strip branches on the routes of 4d672af, section Branches on the extraction of ebf915a

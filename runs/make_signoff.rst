@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` was started four times in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. No run has reached the end yet, so no figure in the README comes from it.
+``make signoff`` was started five times in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. No run has reached the end yet, so no figure in the README comes from it.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,10 @@ make signoff from a clean checkout
      - the port's ECO route failed after round 6 of 6
      - 127 minutes
      - 4 checker markers on the 10 nets of 4 slew buffers; stopped by hand (section Fourth start, at dfb6602)
+   * - ebf915a
+     - the port's ECO route failed after round 6 of 6; the top's routing stage stopped by hand
+     - 133 minutes (the light checks then failed at once on the missing finals)
+     - 5 checker markers on the 9 nets of a clock leaf and 2 setup buffers; the top was stopped because a scratch run of the same commit had shown its strip branches 33 to 96 ps late on the extraction (section Fifth start, at ebf915a)
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -406,6 +410,192 @@ The port's routing stage read setup +5.8 ps and hold +14.9 ps on the global rout
    [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in build/flow/port/5_eco_check.rpt (child process exited abnormally)
 
 So the port had no final database, and the run was stopped 127 minutes in, once the top's detailed routing had ended (0 markers, 33 minutes). The top's routing stage had read setup -102.0 ps and hold +11.6 ps after its repair round. From 22a1419 the ECO repairs slew with a margin of 3%. In the same clone the port was then finished by hand from its routed database, at 22a1419 and at 36f8157, and signed off (runs record Port sign-off, section Port with chains by clock leaf and delay cells); those steps are not part of this run's timeline.
+
+Fifth start, at ebf915a
+-----------------------
+
+The fifth run started in a new clone at ebf915a, whose tree stage reads the registers' mean at each step of the strip branches (runs record Top strip branches on the routes of 4d672af, section Cause of the early reading). Scratch runs of 4 to 8 threads ran beside it, so its steps took longer than in the third and fourth runs (the port's detailed routing 70 minutes against 57 and 62). The steps that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (min)
+     - end (min)
+     - time (min)
+     - threads
+     - peak memory (GB)
+     - exit
+   * - cluster/synth
+     - 0.0
+     - 0.2
+     - 0.2
+     - 1
+     - 0.1
+     - 0
+   * - port/synth
+     - 0.0
+     - 1.1
+     - 1.1
+     - 1
+     - 0.3
+     - 0
+   * - port/floorplan
+     - 1.1
+     - 2.1
+     - 1.0
+     - 7
+     - 1.1
+     - 0
+   * - port/block_lef
+     - 2.1
+     - 2.2
+     - 0.1
+     - 7
+     - 0.2
+     - 0
+   * - port/global_place
+     - 2.1
+     - 5.5
+     - 3.4
+     - 7
+     - 0.7
+     - 0
+   * - port/place
+     - 5.5
+     - 6.1
+     - 0.6
+     - 7
+     - 0.7
+     - 0
+   * - port/clock
+     - 6.1
+     - 8.6
+     - 2.5
+     - 7
+     - 1.5
+     - 0
+   * - port/views_cts_slow
+     - 8.6
+     - 9.0
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - port/views_cts_typical
+     - 9.0
+     - 9.4
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - port/views_cts_fast
+     - 9.4
+     - 9.8
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - cluster/floorplan
+     - 9.8
+     - 13.2
+     - 3.4
+     - 7
+     - 2.4
+     - 0
+   * - cluster/global_place
+     - 13.2
+     - 14.9
+     - 1.7
+     - 7
+     - 0.6
+     - 0
+   * - cluster/place
+     - 14.9
+     - 15.2
+     - 0.3
+     - 7
+     - 0.9
+     - 0
+   * - port/route
+     - 8.6
+     - 16.5
+     - 7.9
+     - 7
+     - 2.0
+     - 0
+   * - cluster/clock
+     - 15.2
+     - 24.7
+     - 9.5
+     - 7
+     - 1.3
+     - 0
+   * - port/detail_route
+     - 16.5
+     - 86.3
+     - 69.8
+     - 11
+     - 19.3
+     - 0
+   * - port/views_route_slow
+     - 86.3
+     - 86.9
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - port/views_route_typical
+     - 86.9
+     - 87.5
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - port/views_route_fast
+     - 87.5
+     - 88.2
+     - 0.7
+     - 7
+     - 1.0
+     - 0
+   * - port/eco
+     - 86.3
+     - 90.1
+     - 3.8
+     - 7
+     - 2.3
+     - 0
+   * - cluster/route
+     - 88.2
+     - 97.8
+     - 9.6
+     - 7
+     - 2.3
+     - 143 (stopped by hand)
+   * - port/eco_route
+     - 90.1
+     - 133.1
+     - 43.0
+     - 7
+     - 14.6
+     - 1
+
+The top's tree stage gave the same branches as the scratch run of the same commit (10 delay buffers each, 5.9 to 10.2 ps early). That scratch run, routed on and put through the ECO stage (on the port's final views of the fourth run, at 4 threads), read the branches 58.2, 96.0, 34.7 and 33.3 ps late on the extraction, resized or added 189 cells and left 484 nets to route, so the top's routing stage here was stopped by hand 10 minutes in. The causes, and what 4eaf8ba changes, are in runs record Top strip branches on the routes of 4d672af, section Branches on the extraction of ebf915a.
+
+The port's ECO read setup -1.7 ps and hold +5.8 ps on the extraction. Four Vt swaps took setup to +3.4 ps. Its clock leaf ``clkbuf_leaf_6_core_clk_regs`` read 68.9 ps at its clock pins at SS and took a BUFx12f in SLVT (64.7 ps), the slew repair put a buffer on each of two nets over the limit (335.8 and 329.9 ps), and the setup repair, with its margin of 5 ps, put 2 buffers on paths already at +3.4 ps: 5 cells and 9 nets. The ECO route did not converge::
+
+   [INFO FLW-0048] eco route: 4 markers after round 5; 4 held nets released: _23360_ _23655_ mem_rdata\[247\] net4350
+   [INFO FLW-0054] eco check: 10 tiles, 5 markers on routed nets, each a blockage for the next round
+   [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in build/flow/port/5_eco_check.rpt (child process exited abnormally)
+
+The five markers were corner spacings on M2 and M3 around the released net ``net4350``. From 4eaf8ba the ECO first swaps the driver of a net over the slew limit to the next faster Vt of its size, which keeps its wires, and repairs slew, setup and hold without margin, since the flow's timing of the finished port reads the slack that sign-off reads (+9.0 ps setup and +30.4 ps hold at SS on the port finished at 36f8157). On this port's routed database (scratch run of the ECO stage at 4eaf8ba) that leaves 1 cell and 2 nets, the BUFx12f leaf and its nets::
+
+   [INFO FLW-0067] eco: place3885 to BUFx2_ASAP7_75t_SL, 329.9 ps at its loads
+   [INFO FLW-0067] eco: place3713 to BUFx3_ASAP7_75t_SL, 335.8 ps at its loads
+   [INFO FLW-0030] eco: 1 cells new, resized or moved, 2 nets to route again
+
+The leaf reads 43.2 ps at its clock pins on the M5 estimate of the tree and 68.9 ps on the extraction, while every other leaf of the port reads within 6 ps of its estimate (``clkbuf_leaf_157_core_clk_regs``, 20 flops over 52.1 um, reads 44.9 and 46.0 ps), so no rule before routing picks it out.
 
 Plan of the hierarchical run
 ----------------------------
