@@ -40,7 +40,12 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$core -max $core_scan $core_scan_in
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$core -max $core_scan $core_scan_out
+# A port's scan_out reaches the top's own scan_out pin through a clamp and
+# buffers down the column, 262.6 ps at SS from u_port7 on the top of 4eaf8ba
+# (scratch run), and the top's pin has the same 40%, so the port's budget
+# leaves that path 265 ps. With 40% alone the port's chain 3 ended 240 um from
+# its pin at +163.3 ps, and the top missed its scan_out[3] by 59.8 ps.
+set_output_delay {*}$core -max [expr {$core_scan + 265}] $core_scan_out
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -max $ring_scan [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
