@@ -100,6 +100,12 @@ if {$trunk_root eq "" || $register_root eq "NULL"} { error "trunk: no port trunk
 proc balance_trunk {register_arrival stage} {
   global block step insertion trunk_root register_root buffers delayed gap
   set gap [expr {$register_arrival - $insertion - [port_pins_mean]}]
+  # Before routing the gap is read on the platform's clock estimate, and the
+  # extraction then read the port pins 11.8 and 17.4 ps later than the
+  # routing stage had left them (-12.9 and -18.6 ps at the ECO of the tops
+  # of ebf915a and 4eaf8ba, scratch runs, against -1.1 and -1.2 ps counted),
+  # so that stage counts the gap 15 ps smaller.
+  if {$stage eq "route"} { set gap [expr {$gap - 15e-12}] }
   set buffers [expr {int(round(abs($gap) / $step))}]
   # On the extraction a buffer goes in only when it takes at least a third of
   # a stage off the gap, since each one there costs a hold repair with 15 ps
