@@ -155,3 +155,28 @@ From 4eaf8ba:
 - the ECO puts a delay buffer at the trunk only when it takes at least a third of a stage off the gap.
 
 On the same placement the tree stage of 4eaf8ba (scratch run, 6 threads) gave each branch 11 or 12 delay buffers, all on trunk nodes, and read them -6.2 to +6.7 ps from the registers' mean with every branch built; its routing stage took 2 buffers from each chain for the trunk's 2 and read setup -121.1 ps and hold +12.9 ps after its repair, on the global routes. Whether that holds on the extraction is read by the ECO of the scratch run and of the clean run of 4eaf8ba.
+
+Branches on the extraction of 4eaf8ba
+-------------------------------------
+
+The scratch tree and routing stage of 4eaf8ba above were routed in their scratch folder (detailed routing at 8 threads beside other runs; it held 3 markers from about the 30th iteration and ended with 0 at the 60th) and put through the ECO stage at 4 threads on the port's final views of the fourth clean run. Each crossing now runs in a port channel. The ECO read::
+
+   worst slack max -59.77
+   worst slack min -17.45
+   [INFO FLW-0068] eco: 19 drivers swapped in Vt for slew
+   [INFO FLW-0034] eco: port pins -18.6 ps from the registers' mean less the view's insertion of 305.9 ps; 1 delay buffers of 24.4 ps ahead of clkbuf_0_core_clk
+   [INFO FLW-0032] eco: strip branch 0 was 34.6 ps from the registers' mean with 10 delay buffers of 24.3 ps; change of -1
+   [INFO FLW-0032] eco: strip branch 1 was 2.0 ps from the registers' mean with 9 delay buffers of 25.0 ps; change of 0
+   [INFO FLW-0032] eco: strip branch 2 was 11.4 ps from the registers' mean with 10 delay buffers of 24.5 ps; change of 0
+   [INFO FLW-0032] eco: strip branch 3 was 4.7 ps from the registers' mean with 10 delay buffers of 24.5 ps; change of 0
+   [INFO RSZ-0032] Inserted 133 hold buffers.
+   [INFO FLW-0030] eco: 146 cells new, resized or moved, 287 nets to route again
+   [INFO FLW-0039] eco: 68 more nets lost their wires in incremental global routing, 355 nets to route
+
+The branches now read within 35 ps of the registers' mean, against 33 to 96 ps at ebf915a, and take one buffer off between them. Most of the ECO's cells came from the trunk: the port pins read 18.6 ps late, which the ECO's rule rounds to one delay buffer ahead of the register tree, and the hold repair with 15 ps of margin that follows any trunk buffer put in 133 hold buffers. The same ECO with no trunk buffer below a whole stage (scratch only, not in the flow) read the branches 29.2 to 59.0 ps late against the unmoved registers, took 5 buffers off them, and changed 17 cells with 40 nets to route (7 hold buffers, 8 slew buffers, 2 resized cells), but left port-to-top setup paths such as ``u_ingress.spare_flit[159]_reg/D`` at -10.6 ps. From e79cde1 the routing stage counts the trunk's gap 15 ps smaller, since the extraction read the port pins 11.8 and 17.4 ps later than that stage had left them at ebf915a and 4eaf8ba; it would then have put 1 buffer at the trunk's root instead of 2, and the ECO would read about +6.7 ps, under a third of a stage.
+
+Two setup misses of the top remain that the strips do not explain, both left by the ECO's repair:
+
+- ``scan_out[3]`` at -59.8 ps: launched in port 7 at 980.9 ps through the view's 593.9 ps arc, the path then takes 262.6 ps through the clamp and three buffers to the top's pin, against the top's 40% budget. In the port the last flop of chain 3 stands 240 um from the port's ``scan_out[3]`` pin and meets the port's own 40% with +163.3 ps, so the two budgets left the top's part of the path unprovided. From f5d2228 the port's scan_out budget leaves that part 265 ps.
+- ``u_port0/core_rst_n`` at -33.9 ps against the 403.3 ps bound from ``ring_clk`` into the ports' core resets (constraints of the top, PORT RESETS), port 0 being the farthest from the ring root; ports 1 to 7 meet it. Not yet worked on.
+

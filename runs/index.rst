@@ -297,3 +297,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers after detailed routing
      - strip branches 33.3 to 96.0 ps late; 189 cells changed and 484 nets to route
      - Top strip branches on the routes of 4d672af, section Branches on the extraction of ebf915a
+   * - cluster
+     - 14 (scratch tree and routing stage of 4eaf8ba on the placement of dfb6602, crossings in the port channels; ECO stage on the port's final views of dfb6602)
+     - ECO stage before its route
+     - -59.8 ps on the extraction (``scan_out[3]``; ``u_port0/core_rst_n`` -33.9 ps)
+     - -17.2 ns
+     - -17.5 ps (FF, extraction)
+     - 0 after global routing
+     - 0 router markers after detailed routing (60 iterations)
+     - strip branches 2.0 to 34.6 ps late; 146 cells changed and 355 nets to route, 133 of the cells hold buffers behind one trunk buffer
+     - Top strip branches on the routes of 4d672af, section Branches on the extraction of 4eaf8ba
