@@ -595,7 +595,15 @@ The five markers were corner spacings on M2 and M3 around the released net ``net
    [INFO FLW-0067] eco: place3713 to BUFx3_ASAP7_75t_SL, 335.8 ps at its loads
    [INFO FLW-0030] eco: 1 cells new, resized or moved, 2 nets to route again
 
-The leaf reads 43.2 ps at its clock pins on the M5 estimate of the tree and 68.9 ps on the extraction, while every other leaf of the port reads within 6 ps of its estimate (``clkbuf_leaf_157_core_clk_regs``, 20 flops over 52.1 um, reads 44.9 and 46.0 ps), so no rule before routing picks it out.
+The leaf reads 43.2 ps at its clock pins on the M5 estimate of the tree and 68.9 ps on the extraction, while every other leaf of the port reads within 6 ps of its estimate (``clkbuf_leaf_157_core_clk_regs``, 20 flops over 52.1 um, reads 44.9 and 46.0 ps), so no rule on its estimate picks it out. Its wire, 82.5 um on M2 to M6 to two groups of flops 30 um apart, is longer and climbs higher than that of the leaves that read as estimated.
+
+The ECO route of those 2 nets (scratch run at 4 threads, ``flow/lib/eco_route.tcl``) did not converge either. Round 2 routed clean, and the checker's markers from then on lay between held nets that the rounds had released around ``net4350``, the net that also held the markers of this run::
+
+   [INFO FLW-0048] eco route: 2 markers after round 5; 2 held nets released: mem_rdata\[247\] net4350
+   [INFO FLW-0054] eco check: 4 tiles, 5 markers on routed nets, each a blockage for the next round
+   [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in /var/cache/scratch_port/out/5_eco_check.rpt (child process exited abnormally)
+
+So the port's ECO must leave no net to route. From f5d2228 the port's routing stage gives every leaf of 16 or more flops spread over more than 40 um a BUFx12f before global routing (6 leaves of this port, 40.3 to 52.1 um, among them ``clkbuf_leaf_6_core_clk_regs``); the routing stage of that rule on this port's tree (scratch run) read setup +5.8 ps and hold +14.5 ps after its repair on the global routes.
 
 Plan of the hierarchical run
 ----------------------------
