@@ -12,10 +12,12 @@ The port `rtx_port` is signed off: `signoff run signoff/port.toml -j 12 --record
 
 Where the build stands, each point with its record in `runs/`:
 
-- The clean-checkout runs of 4d672af and dfb6602 reached the port's routed views in 77 and 79 minutes and the top's detailed routing, and both stopped in the port's ECO route, on 2 and 4 checker markers (runs record make signoff from a clean checkout).
+- Five clean-checkout runs of `make signoff` have started; none has reached the end. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes, and each stopped in the port's ECO route, on 2, 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped by hand in the port's detailed routing once the scratch runs below had found two more faults.
+- The port's ECO route does not converge even for 2 nets: the last failure came from the nets of one clock leaf (`clkbuf_leaf_6_core_clk_regs`, 68.9 ps at its clock pins on the extraction against 43.2 ps estimated). From 4eaf8ba the ECO fixes slew by a faster Vt, which keeps the wires, and repairs without margin; from f5d2228 the routing stage gives wide clock leaves a BUFx12f, so that the port's ECO should need Vt swaps only.
 - The port of dfb6602, finished by hand at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passes with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT, with 46,163 cells at 57.8%.
 - The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, and routed and finished the port reads 57.8% against the plan's 54% (runs record Port hold buffers).
-- The top's strip branches, which clock the tx clamp enables, come out 35 to 233 ps late on the extraction, although its tree stage counts each within 11 ps, and the top's ECO then has 855 nets to route (runs record Top strip branches on the routes of 4d672af).
+- The top's strip branches, which clock the tx clamp enables, were 35 to 233 ps late on the extraction. Two causes were found: the tree stage read its target with each new branch hung on the root net (27.1 ps late), and each crossing was routed about 100 um around the ports to a channel that its estimate did not see. With both mended (ebf915a, 4eaf8ba) a scratch top read its branches 2.0 to 34.6 ps late, and its ECO's size then came from one trunk buffer and the 133 hold buffers after it; e79cde1 counts the trunk before routing as the extraction read it (runs record Top strip branches on the routes of 4d672af).
+- That scratch top still misses setup at `scan_out[3]` (-59.8 ps, the top's part of a path that both levels budgeted at 40%; f5d2228 gives the port's scan_out the top's 265 ps) and at `u_port0/core_rst_n` (-33.9 ps against the 403.3 ps reset bound, not yet worked on).
 - The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
 - The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 19.9 ps against its routed views, so the top's ECO and finish read the port's final views, and `make check-views` fails unless the top's ECO ran on them.
 - The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (`doc/integration.rst`, views).
