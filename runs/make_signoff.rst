@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` was started five times in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. No run has reached the end yet, so no figure in the README comes from it.
+``make signoff`` was started seven times in a fresh clone of the repository, with an empty HOME and ``THREADS=8``. No run has reached the end yet, so no figure in the README comes from it.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,10 @@ make signoff from a clean checkout
      - the port's ECO route failed after round 6 of 6; the top's routing stage stopped by hand
      - 133 minutes (the light checks then failed at once on the missing finals)
      - 5 checker markers on the 9 nets of a clock leaf and 2 setup buffers; the top was stopped because a scratch run of the same commit had shown its strip branches 33 to 96 ps late on the extraction (section Fifth start, at ebf915a)
+   * - 4eaf8ba
+     - the port's detailed routing
+     - 55 minutes
+     - stopped by hand: the scratch runs of the same commit had found the port's ECO route failing on the 2 nets of one clock leaf and the top missing ``scan_out[3]`` (section Fifth start, at ebf915a, and runs record Top strip branches on the routes of 4d672af)
 
 The first run found a fault that the stage-by-stage runs had not shown::
 

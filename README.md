@@ -12,7 +12,7 @@ The port `rtx_port` is signed off: `signoff run signoff/port.toml -j 12 --record
 
 Where the build stands, each point with its record in `runs/`:
 
-- Five clean-checkout runs of `make signoff` have started; none has reached the end. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes, and each stopped in the port's ECO route, on 2, 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped by hand in the port's detailed routing once the scratch runs below had found two more faults.
+- Seven clean-checkout runs of `make signoff` have been started, and none of the first six reached the end; the seventh, at e79cde1, has no record yet. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes, and each stopped in the port's ECO route, on 2, 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped by hand in the port's detailed routing once the scratch runs below had found two more faults.
 - The port's ECO route does not converge even for 2 nets: the last failure came from the nets of one clock leaf (`clkbuf_leaf_6_core_clk_regs`, 68.9 ps at its clock pins on the extraction against 43.2 ps estimated). From 4eaf8ba the ECO fixes slew by a faster Vt, which keeps the wires, and repairs without margin; from f5d2228 the routing stage gives wide clock leaves a BUFx12f, so that the port's ECO should need Vt swaps only.
 - The port of dfb6602, finished by hand at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passes with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT, with 46,163 cells at 57.8%.
 - The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, and routed and finished the port reads 57.8% against the plan's 54% (runs record Port hold buffers).
