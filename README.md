@@ -4,49 +4,49 @@ Datolite-RTX is the selective-repeat retransmission cluster for eight 200G ports
 
 ![routed top, second build](runs/cluster_final.png)
 
-The specification is `doc/plan.rst` (structure, pipeline, sizes, floorplan, budgets) with `doc/interface.rst` (pins, registers, and the outcome where requests meet). `doc/design_review.rst` keeps the faults found in the plan and the test that covers each, `doc/model.rst` the protocol models, `doc/verification.rst` the testbench and `doc/integration.rst` what chip integration needs. `runs/` holds the run table and records.
+The specification is the plan (Datolite-RTX plan, in `doc/`: structure, pipeline, sizes, floorplan, budgets) with the interface note (Datolite-RTX interface: pins, registers, and the outcome where requests meet). The design review keeps the faults found in the plan and the test that covers each, Replay protocol models the protocol models, the verification note the testbench, and the integration notes what chip integration needs; all are in `doc/`. `runs/` holds the run table and records.
 
 ## Status
 
-The port `rtx_port` is signed off: `signoff run signoff/port.toml -j 12 --record` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished by hand in its clone at 36f8157 (runs record Port sign-off, section Port with chains by clock leaf and delay cells). The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. The top's DRC has not run on any top. The figures in the table below name the run that made each.
+The port `rtx_port` has passed sign-off once on its present design: `signoff run signoff/port.toml -j 12 --record` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished stage by stage in that clone at 36f8157, outside the run of `make signoff` (runs record Port sign-off, first whole run, section Port with chains by clock leaf and delay cells). In that run the lock and record checks were not applicable. The port's routing stage (f5d2228) and ECO (4eaf8ba) have changed since, and no clean run has rebuilt that port. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. The top's figures in the table below are on the port of e6836f3, an earlier port that passed sign-off; no top has been finished on the final views of the port of 36f8157. The figures in the table name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
-- Seven clean-checkout runs of `make signoff` have been started, and none of the first six reached the end; the seventh, at e79cde1, has no record yet. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes, and each stopped in the port's ECO route, on 2, 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped by hand in the port's detailed routing once the scratch runs below had found two more faults.
-- The port's ECO route does not converge even for 2 nets: the last failure came from the nets of one clock leaf (`clkbuf_leaf_6_core_clk_regs`, 68.9 ps at its clock pins on the extraction against 43.2 ps estimated). From 4eaf8ba the ECO fixes slew by a faster Vt, which keeps the wires, and repairs without margin; from f5d2228 the routing stage gives wide clock leaves a BUFx12f, so that the port's ECO should need Vt swaps only.
-- The port of dfb6602, finished by hand at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passes with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT, with 46,163 cells at 57.8%.
-- The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2, and routed and finished the port reads 57.8% against the plan's 54% (runs record Port hold buffers).
-- The top's strip branches, which clock the tx clamp enables, were 35 to 233 ps late on the extraction. Two causes were found: the tree stage read its target with each new branch hung on the root net (27.1 ps late), and each crossing was routed about 100 um around the ports to a channel that its estimate did not see. With both mended (ebf915a, 4eaf8ba) a scratch top read its branches 2.0 to 34.6 ps late, and its ECO's size then came from one trunk buffer and the 133 hold buffers after it; e79cde1 counts the trunk before routing as the extraction read it (runs record Top strip branches on the routes of 4d672af).
-- That scratch top still misses setup at `scan_out[3]` (-59.8 ps, the top's part of a path that both levels budgeted at 40%; f5d2228 gives the port's scan_out the top's 265 ps) and at `u_port0/core_rst_n` (-33.9 ps against the 403.3 ps reset bound, not yet worked on).
+- Seven clean-checkout runs of `make signoff` have been started. None of the first six reached the end, and the seventh, at e79cde1, has no record yet. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes and ended in the port's ECO route. The run of 4d672af was stopped in its sixth round with 2 router markers left, and those of dfb6602 and ebf915a failed on 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped in the port's detailed routing once scratch runs had found two more faults.
+- On the port of ebf915a the ECO route failed after six rounds even for the 2 nets of one clock leaf (`clkbuf_leaf_6_core_clk_regs`, 68.9 ps at its clock pins on the extraction against 43.2 ps estimated), in a scratch run at 4eaf8ba. Earlier ECO routes of 4, 6 and 13 nets converged (22a1419, 36f8157, e6836f3). From 4eaf8ba the ECO fixes slew by a faster Vt, which keeps the wires, and repairs without margin. From f5d2228 the routing stage gives wide clock leaves a BUFx12f, so that the port's ECO should need Vt swaps only.
+- The port of dfb6602, finished at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passed with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT.
+- The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2 (runs record Port hold buffers). The port finished at 22a1419 reads 57.8% and 46,163 cells (`make metrics-port`) against the plan's 54%. The finish of 36f8157 has one larger clock buffer, and its sign-off records 6,828.92 um2 of cells in `runs/signoff.csv`; its utilization was not measured.
+- The top's strip branches, which clock the tx clamp enables, were 35 to 233 ps late on the extraction. Three causes were found. The routing stage's delay buffers at the trunk's root delayed every branch by about 50 ps. Each crossing was routed about 100 um around the ports to a channel that its estimate did not see. The tree stage read its target with each new branch hung on the root net (27.1 ps late). With these mended (ebf915a, 4eaf8ba), a scratch top read its branches 2.0 to 34.6 ps late. Its ECO's size then came from one trunk buffer and the 133 hold buffers after it, and e79cde1 counts the trunk before routing as the extraction read it (runs record Top strip branches on the routes of 4d672af).
+- That scratch top still missed setup at `scan_out[3]` by 59.8 ps. This is the top's part of a path that both levels had budgeted at 40%, and f5d2228 gives the port's scan_out the top's 265 ps. It also missed `u_port0/core_rst_n` by 33.9 ps against the 403.3 ps reset bound, which is not yet worked on.
 - The top's SDC bounds the ring reset's path into the ports' `core_rst_n` by 403.3 ps on the views, since the port's view takes its insertion off that pin's setup arc. Flat timing had read this path 57.9 ps short at SS, and no flat run has read it since.
 - The port's slew buffers moved its `ack_valid` and `tx_credit` arcs by up to 19.9 ps against its routed views, so the top's ECO and finish read the port's final views, and `make check-views` fails unless the top's ECO ran on them.
-- The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (`doc/integration.rst`, views).
+- The hand-off gives each corner an early library for min analysis beside each timing model, since the model's one clock-to-output arc comes from the latest path (integration notes, section Views).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency`, `.ci/run` in a clean clone at 2098e17 with an empty HOME (12 of 12, 1,174 s beside a routing run) |
-| slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run |
-| line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster`, same run |
+| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency` in `signoff run signoff/port.toml -j 12 --record` at 2bf558e (`bench_latency_cycles` in `runs/signoff.csv`) |
+| slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run (`bench_port_flits_per_kcycle`) |
+| line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster` in `.ci/run` at 384f648 (12 of 12); the coverage check passed in the port's sign-off run at 2bf558e |
 | port setup slack, extracted, func | no negative slack | SS +9.0 ps, TT +120.7 ps, FF +173.5 ps | `signoff run signoff/port.toml -j 12 --record` at 2bf558e on the port routed in the clean run of dfb6602 and finished at 36f8157: **SIGNOFF PASS port**, 27 checks passed |
 | port hold slack, extracted, func | no negative slack | SS +30.4 ps, TT +18.1 ps, FF +7.8 ps | same run |
 | port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 38.2 ps at SS, 41.1 ps at FF; clock-pin slew 46.6 ps at TT | same run |
 | port slew | 320 ps | worst 304.9 ps at SS, 301.0 ps at FF | same run |
-| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.39%, VSS 0.28% | same run |
+| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.39%, VSS 0.28% (SRAM views typical only: estimate) | same run |
 | top setup slack, extracted, port views | no negative slack | passes in every mode and corner (SS +6.4 ps, TT +120.0 ps, FF +180.1 ps) | `signoff run signoff/cluster.toml -j 10 --only clocks,electrical,routing,slack` at 6490765 on the top routed at a19dc12 and finished from its first ECO (made on the port's views of 5029ba3), timed on the port's final views of e6836f3; not a sign-off candidate, since its ECO read earlier views than its finish |
 | top hold slack, extracted, port views | no negative slack | SS +9.9 ps, TT +7.7 ps; FF -7.4 ps at 62 endpoints (the ports' acknowledgment inputs), every mode | same run |
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass at every corner; clock-pin slew 48.2 ps at TT | same run |
-| top static IR drop at peak | 2.0% | VDD 1.43%, VDDS 1.75%, VSS 1.38% | `signoff run signoff/cluster.toml --only ir` on the second build's top after the port's run |
-| IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% | `make ir-total` |
-| top routing, LVS and DRC | no marker; traced; clean | routing passes; LVS not run on this top (second build: pass); DRC not run on any top | the top's partial run at 6490765 above |
+| top static IR drop at peak | 2.0% | VDD 1.43%, VDDS 1.75%, VSS 1.38% (estimate: the ports' load from typical-only SRAM views) | `signoff run signoff/cluster.toml --only ir` on the second build's top (8ed4c04) after the whole run of the second build's port (f620db0) |
+| IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% (estimate) | `make ir-total` at 12c0efe on the second build's top and port; not run with the port of 36f8157 |
+| top routing, LVS and DRC | no marker; traced; clean | routing passes; LVS not run on this top (second build: pass); no recorded DRC result on any top | the top's partial run at 6490765 above |
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
-| port utilization and cells, final | 54% planned | 57.8%, 46,163 standard cells on the port routed at dfb6602 and finished at 22a1419 (59.5% and 52,218 on the signed-off port of e6836f3); not met (`signoff/pending`, port_utilization) | `make metrics-port` in the clone of the fourth clean run |
-| top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top |
-| SLVT share of cells | at most 28% per level | port 9.15% (`make metrics-port` on the port finished at 22a1419), top 0% on the second build (LVT and RVT only) | those runs |
+| port utilization and cells, final | 54% planned | 57.8%, 46,163 standard cells on the port routed at dfb6602 and finished at 22a1419, one clock buffer smaller than the finish of 36f8157 that passed sign-off (59.5% and 52,218 on the earlier port of e6836f3); not met (`signoff/pending`, port_utilization) | `make metrics-port` in the clone of the fourth clean run |
+| top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top (8ed4c04) |
+| SLVT share of cells | at most 28% per level | port 9.15% (`make metrics-port` on the port finished at 22a1419; the finish of 36f8157 adds one SLVT buffer); top: 0% by construction, since the top reads only the LVT and RVT libraries (its setup script); not measured on a later top | those runs |
 | clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
-| scan shift through every chain | pass | pass on the final netlists of both levels, and the faulty copies fail | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
-| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
-| no control output unknown after reset | pass | pass on the RTL and on the final netlists | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build) |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; port 26 of 30 and 16 of 20 | `signoff run signoff/cluster.toml --only mutants` on the second build, and the port's whole run at e6836f3 |
+| scan shift through every chain | pass | pass on the final netlists of the second build, and the faulty copies fail; not run on the port finished at 36f8157 | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
+| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists of the second build, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
+| no control output unknown after reset | pass | pass on the RTL and on the final netlists of the second build | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build; not run on a later build) |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 18 of 20; port 26 of 30 and 16 of 20 | `signoff run signoff/cluster.toml -j 3 --only mutants` on the second build, and the port's whole run at e6836f3 |
 
 ## Using it
 
@@ -69,4 +69,4 @@ The test command is `make ci`. It runs, in two lanes side by side: sign-off of l
 | `make fourstate`, `make fourstate-fails` | the four-state simulations, and the same checks on faulty copies |
 | `signoff run signoff/port.toml` | the whole sign-off of the port, then `signoff/cluster.toml` |
 
-`signoff` is the project's sign-off; only SIGNOFF PASS signs a level off. Items it cannot judge here are covered by the own checks listed above.
+`signoff` is the project's sign-off; only SIGNOFF PASS signs a level off. Items it cannot judge here are covered by the project's own checks listed above.
