@@ -334,7 +334,7 @@ Estimates
 Open items
 ----------
 
-The port is signed off: ``signoff run signoff/port.toml -j 12 --record`` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished at 36f8157, whose clock stage orders the scan chains by clock leaf and takes delay cells for hold (runs record Port sign-off, section Port with chains by clock leaf and delay cells). The top is not signed off, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
+The port has passed sign-off once on its present design: ``signoff run signoff/port.toml -j 12 --record`` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished stage by stage at 36f8157, outside that run, whose clock stage orders the scan chains by clock leaf and takes delay cells for hold (runs record Port sign-off, first whole run, section Port with chains by clock leaf and delay cells). The port's routing stage (f5d2228) and ECO (4eaf8ba) have changed since, and no clean run has rebuilt it. No top has been finished on that port's final views. The top is not signed off, and each of its misses is listed in ``signoff/pending`` with its figure and cause. The top's rows come from a partial sign-off run on the top routed at a19dc12 and finished from its first ECO, timed on the port's final views (runs record Top, third build).
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +342,9 @@ The port is signed off: ``signoff run signoff/port.toml -j 12 --record`` at 2bf5
    * - row
      - figure
    * - ``make_signoff_clean``
-     - ``make signoff`` has not run to its end from a clean checkout. The run of 4d672af was stopped in the last round of the port's ECO route (runs record make signoff from a clean checkout).
+     - ``make signoff`` has not run to its end from a clean checkout. The run of 4d672af was stopped in the last round of the port's ECO route; those of dfb6602 (127 minutes) and ebf915a (133 minutes) failed there, and the top of ebf915a was stopped at routing; the run of 4eaf8ba was stopped in the port's detailed routing after 55 minutes (runs record make signoff from a clean checkout).
    * - ``cluster_eco_route``
-     - The top's ECO on the port's final views (692 nets) left 7 checker markers in the spine after its sixth round, so the top has no final database on those views.
+     - The top's ECO on the port's final views of e6836f3 (692 nets) left 7 checker markers in the spine after its sixth round, so the top has no final database on those views. On a scratch top of 4eaf8ba, with each strip crossing in a port channel, the ECO had 355 nets to route, 133 of its cells hold buffers behind one trunk buffer, and left ``scan_out[3]`` at -59.8 ps and ``u_port0/core_rst_n`` at -33.9 ps (runs record Top strip branches on the routes of 4d672af, section Branches on the extraction of 4eaf8ba).
    * - ``cluster:slack``
      - Setup passes in every mode and corner (+6.4 ps at SS); hold misses by 7.4 ps at FF at 62 of the ports' acknowledgment inputs.
    * - ``cluster:macros``
@@ -352,12 +352,12 @@ The port is signed off: ``signoff run signoff/port.toml -j 12 --record`` at 2bf5
    * - ``flat_timing``
      - setup -57.9 ps at SS in func (TNS -581.3 ps) on the ring reset's path into the ports' core reset synchronizers, hold -17.1 ps at FF (``scripts/flat_timing.sh`` on the top above). From 4d672af the top's SDC bounds the ring reset's path into the ports' ``core_rst_n`` by 403.3 ps on the views, which no flat run has read yet.
    * - ``handoff_timing_model``
-     - With the early libraries the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges; from 173b923 they are written with the top's clock-pin slew.
+     - On the top finished at aa1c62c with the port finished at 5029ba3, and with the early libraries, the model passes at FF (3,060 boundary ports within 10 ps) and fails at SS at 2,329 ports, the tx and ring outputs, up to 13.4 ps early, because the port's views were written with ideal clock edges. From 173b923 they are written with the top's clock-pin slew, which no build has used yet.
    * - ``port_utilization``
-     - 57.8% of the port's core (46,163 cells) on the signed-off port, against the plan's 54% (runs record Port hold buffers).
+     - 57.8% of the port's core (46,163 cells, ``make metrics-port``) on the port finished at 22a1419, one clock buffer smaller than the finish of 36f8157 that passed sign-off, against the plan's 54% (runs record Port hold buffers).
    * - ``cluster_mutants``
-     - Not run in CI. A separate run (``--only mutants``) gave 27 of 30 and 18 of 20.
+     - Not run in CI. A separate run on the second build (``signoff run signoff/cluster.toml -j 3 --only mutants``) gave 27 of 30 and 18 of 20.
    * - top DRC and LVS
-     - No whole sign-off run of the top has reached DRC. LVS passed on the second build's top and has not run on a later one.
+     - No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. LVS passed on the second build's top and has not run on a later one.
    * - hand-off checks
      - ``check-timing-model`` compares the slow and fast models with flat timing; the typical model is not checked.
