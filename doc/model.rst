@@ -1,7 +1,7 @@
 Replay protocol models
 ======================
 
-Selective-repeat replay is the main function of ``rtx_port``. We checked it in Murphi before writing ``port_window``, ``port_ack``, ``port_wheel`` and ``port_picker``. Two models under ``model/`` are run by ``make model`` with rumur on 4 threads. One covers the messages between the port and its link partner, and the other covers the port pipeline cycle by cycle. The make target fails when a model reports an error or runs past 300 s, and also when either of the two deliberately broken configurations is not caught.
+Selective-repeat replay is the main function of ``rtx_port``. It was checked in Murphi before ``port_window``, ``port_ack``, ``port_wheel`` and ``port_picker`` were written. Two models under ``model/`` are run by ``make model`` with rumur on 4 threads. One covers the messages between the port and its link partner, and the other covers the port pipeline cycle by cycle. The make target fails when a model reports an error or runs past 300 s, and also when either of the two deliberately broken configurations is not caught.
 
 Messages model
 --------------

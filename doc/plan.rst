@@ -3,7 +3,7 @@ Datolite-RTX plan
 
 Datolite-RTX is one cluster of the collective switch. It takes one stream of flits from the reduction engine, copies each flit to the ports that its group names, and keeps every sent flit in a per-port send window until the link partner acknowledges it. Flits that time out are sent again, ahead of new ones. It is built in ASAP7 for a 1.171875 GHz core clock (853.33 ps).
 
-We harden it in two levels. The top ``rtx_cluster`` holds the west input, the group table, the ingress credits, the spine repeaters, the ring root and the clamps. Eight copies of the partition ``rtx_port`` (``u_port0`` to ``u_port7``) each serve one 200G port. One ``rtx_port`` GDS serves all eight. Ports 0 to 3 are on VDD and ports 4 to 7 on the switched rail VDDS.
+It is hardened in two levels. The top ``rtx_cluster`` holds the west input, the group table, the ingress credits, the spine repeaters, the ring root and the clamps. Eight copies of the partition ``rtx_port`` (``u_port0`` to ``u_port7``) each serve one 200G port. One ``rtx_port`` GDS serves all eight. Ports 0 to 3 are on VDD and ports 4 to 7 on the switched rail VDDS.
 
 The pins and registers are specified in the interface note. This note gives the structure, the derived sizes and budgets, and the decisions that the protocol models settled.
 
@@ -54,7 +54,7 @@ Latency counts from the edge that captures a flit in the west input register to 
 
 A new flit is therefore 7 cycles from west to east, within the limit of 9. A retransmit's data comes from the SRAM read data in the cycle after P3's edge and a new flit's from the P3 register, so both reach P4 two edges after P2 and a switch between them costs no cycle. P4 loads only on a send.
 
-The longest hops are T1 to T2 and T2 to P0, about 200 um each. We estimated them at about 100 ps at SS with repeaters and planned no further stage. The layout has not confirmed that estimate yet. In the sign-off of the second build the top's worst setup path ran from the south half's T2 register (``south_data``) into ``u_port7/in_data``, at -46.5 ps (28 endpoints, TNS -0.20 ns, ``signoff run signoff/cluster.toml`` on the top built at cea5053 to 8ed4c04, runs record Top sign-off, first whole run, section Second build).
+The longest hops are T1 to T2 and T2 to P0, about 200 um each. The plan estimated them at about 100 ps at SS with repeaters and has no further stage. In the sign-off of the second build the top's worst setup path ran from the south half's T2 register (``south_data``) into ``u_port7/in_data``, at -46.5 ps (28 endpoints, TNS -0.20 ns, ``signoff run signoff/cluster.toml`` on the top built at cea5053 to 8ed4c04, runs record Top sign-off, first whole run, section Second build). The top routed at a19dc12 and timed on the port's views of e6836f3 met setup in every mode (+6.4 ps at SS), while flat timing of that top at 6490765 read the same paths at up to -25.6 ps (runs record Top, third build).
 
 Credit loop and FIFO depth
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -81,7 +81,7 @@ The top keeps one ingress credit counter per port, loaded with the FIFO depth by
    * - 6
      - the returned credit is first spent again
 
-A credit is therefore out of the counter for 6 cycles at best, and 7 counting the issue cycle that spends it. One flit per cycle per port needs at least as many credits as the loop is long, so the FIFO needs at least 7 entries, and we take 8, the loop plus one. The spare entry covers the cycle in which a retransmit holds the head flit. Each further register on the flit path or the return path adds one to the loop and would need one more entry.
+A credit is therefore out of the counter for 6 cycles at best, and 7 counting the issue cycle that spends it. One flit per cycle per port needs at least as many credits as the loop is long, so the FIFO needs at least 7 entries, and the FIFO has 8, the loop plus one. The spare entry covers the cycle in which a retransmit holds the head flit. Each further register on the flit path or the return path adds one to the loop and would need one more entry.
 
 Units
 -----
@@ -207,7 +207,7 @@ VDD feeds the top and ports 0 to 3, VDDS ports 4 to 7. Both are 0.7 V, so no lev
 Sizes
 -----
 
-The first full-size synthesis corrected the planned sizes. The port came to about 39,300 cells and 5,000 um2 of cell area (``make synth-port``, runs record Port placement, run 4), half again the planned 26,000 cells, and inside the limit of 52,000. Most of the difference is in the retransmit timers: 256 six-bit deadlines, each with its own compare, and the armed, accumulator, copy, pending and acked vectors with their per-slot update logic take about 18,000 cells, against the plan's estimate that counted flops only. The flops are about 7,400 rather than 5,750 because the plan left out the P0 and head registers, the send accumulator's copy and the picker's candidate registers.
+The first full-size synthesis corrected the planned sizes. The port came to about 39,300 cells (``make synth-port``, runs record Port placement, run 4), and the present synthesis has 5,240.7 um2 of cell area (runs record Port hold buffers), half again the planned 26,000 cells, and inside the limit of 52,000. Most of the difference is in the retransmit timers: 256 six-bit deadlines, each with its own compare, and the armed, accumulator, copy, pending and acked vectors with their per-slot update logic take about 18,000 cells, against the plan's estimate that counted flops only. The flops are about 7,400 rather than 5,750 because the plan left out the P0 and head registers, the send accumulator's copy and the picker's candidate registers.
 
 The top came to about 7,300 cells at synthesis (``make synth-cluster``), against the planned 15,000. The plan's figure included the repeaters of the 800 um spine, which only placement adds, and the top holds no more than the T0 to T2 registers (about 1,900 flops), the credit counters, the ring root and the 1,260 clamp gates. No function was added or removed to move either figure.
 
@@ -217,7 +217,7 @@ Floorplan
 Port
 ^^^^
 
-The four macros take 4,716 um2. A port has about 7,400 flops (FIFO 2,300, flit pipeline 1,750, wheel timers and vectors 2,800, windows, picker and ring about 550), and its cells came to 5,000 um2 at synthesis. With scan flops, the clock tree and repair we expected about 6,100 um2 after routing. At 54% utilization the core is then (4,716 + 6,100) / 0.54, about 20,000 um2, so the core is 209.5 x 96.1 um (20,139 um2) inside a die of 211.7 x 98.3 um. This outline was fixed from the first placement (runs record Port placement, section Core size).
+The four macros take 4,716 um2. A port has about 7,400 flops (FIFO 2,300, flit pipeline 1,750, wheel timers and vectors 2,800, windows, picker and ring about 550), and its cells came to 5,000 um2 at synthesis. With scan flops, the clock tree and repair the plan expected about 6,100 um2 after routing. At 54% utilization the core is then (4,716 + 6,100) / 0.54, about 20,000 um2, so the core is 209.5 x 96.1 um (20,139 um2) inside a die of 211.7 x 98.3 um. This outline was fixed from the first placement (runs record Port placement, section Core size).
 
 The 54% is not met. The signed-off port holds 6,828.7 um2 of standard cells and reads 57.8% (``make metrics-port``, runs record Port hold buffers, section Routed and finished). Its clock stage orders each scan chain again by clock leaf and repairs hold with the kit's delay cells, which took the hold cells from 10,431 (760.4 um2) on the second build to 3,719 (337.5 um2). Resizing on paths with slack recovered 19 um2 only. From the 5,240.7 um2 of synthesis the port grows by 1,588 um2, where the estimate allowed about 1,100: scan flops 566.5, the clock tree and its gate copies 543, hold cells 337.5 and repair buffers 277 um2, with logic 145 um2 smaller after placement.
 
@@ -320,7 +320,7 @@ The layers are joined by via stacks (``flow/cluster/pdn.tcl``). The cut pitches 
 
 The M6 to M9 stacks pass through the port buses on M7 and block about 40% of the M7 tracks over the column at each pin row. The M8 straps over the ports stand between those stacks, so that none crosses a stack of the other net, and they stay under 1 um wide, because straps of 1 um or more need 1 um to each other and to the stacks, more than the 3.65 um gap holds. They are laid out for each port from the port's own pins, since the pin pattern has a different phase in each port (the ports stand 102.6 um apart, not a multiple of the 4.32 um pin pitch). Without them, current from an M9 strap with no bump above it spread sideways only through the ports' M6 pins, and the drop reached 2.6% on every rail. The channels' M8 straps join the column to the spine and the east strip.
 
-We estimated the static drop on the placed top with OpenROAD's analyze_power_grid, the bump points as sources and the extraction rules' resistance for M8 and M9. With 30 mW for each port (the plan's estimate) and the top's cells at a switching activity of 0.2, the worst drop was 1.90% on VDD and VDDS and 1.94% on VSS, against the share of 2.0%. Most of it is the spread from the bump points along M9 into the ports' pins. This is an estimate; the sign-off run with the workload's power decides. With the workload's 40.5 mW a port, that run read 2.6% on every rail before the M8 straps over the ports, and 1.43% (VDD), 1.75% (VDDS) and 1.38% (VSS) with them (runs record Top sign-off, first whole run, section Second build).
+The static drop was estimated on the placed top with OpenROAD's analyze_power_grid, the bump points as sources and the extraction rules' resistance for M8 and M9. With 30 mW for each port (the plan's estimate) and the top's cells at a switching activity of 0.2, the worst drop was 1.90% on VDD and VDDS and 1.94% on VSS, against the share of 2.0%. Most of it is the spread from the bump points along M9 into the ports' pins. This is an estimate; the sign-off run with the workload's power decides. With the workload's 40.5 mW a port (first whole run of the port), that run read 2.6% on every rail before the M8 straps over the ports, and with them, after the second build's port run at 41.7 mW a port, 1.43% (VDD), 1.75% (VDDS) and 1.38% (VSS) (runs record Top sign-off, first whole run, section Second build).
 
 Scan
 ----
@@ -481,7 +481,7 @@ Both levels repair on their extracted routes after detailed routing and route ag
 
 - The stage reads the routed database with the SPEF that detailed routing writes, at SS and FF. Nets that the repair adds are estimated from placement.
 - Vt swaps for setup come first, then the level's own changes (``flow/LEVEL/eco.tcl``), then slew, setup and hold repair with new and resized cells, with pin swaps and buffer removal left out. In the port the level's changes split a net whose loads read over 300 ps of slew on the extraction behind the largest buffer: the half of its loads farther from the driver moves to a second buffer of the same master, fed from the driver's input. The resizer rebuffers long wires and leaves such a short, heavily loaded net alone: ``net4142`` (BUFx24, 148 AND2 inputs within 8 x 23 um) read 330.2 ps at FF at 22 pins after its repair. The port's own repair then adds slew buffers on the west strip.
-- Every cell whose footprint did not change is locked while the legalizer places the new and resized cells, so that its wires stay. On the second build's port the repair then touched 91 cells and 179 nets instead of 581 and 992, and the flow's estimate over the extraction went from -26.6 to +6.7 ps setup and from -8.0 to +10.1 ps hold (``make eco-port`` with the stage of c83d87e, 8 threads).
+- Every cell whose footprint did not change is locked while the legalizer places the new and resized cells, so that its wires stay. On the second build's port the repair then touched 94 cells and 187 nets instead of 581 and 992, and the flow's estimate over the extraction went from -26.6 to +6.7 ps setup and from -8.0 to +10.1 ps hold (``make eco-port`` with the stage of c83d87e, 8 threads).
 - Every net of a cell that is new, resized or moved loses its wires, and incremental global routing guides those nets with every other net's routes as usage. That global routing also takes the wires off every net that the repair made dirty, such as the nets of a cell swapped in Vt, so every net with pins and no wire is routed too.
 - The touched nets are routed in a stage of their own (``flow/lib/eco_route.tcl``, ``make eco-LEVEL`` runs both). A scratch session from the stage's DEF (``flow/lib/eco_route.py``) turns every other routed net into special wires of the same shapes, so that the router treats them as fixed metal, and routes only the touched nets on their guides. A marker that the router leaves against fixed metal releases the held nets that it names, which are routed again in the next round on the gcells around their own wires. After each clean round the copied wires are checked with the router's checker over 40 um tiles (``flow/lib/eco_check.tcl``), which finds corner-spacing and end-of-line markers against held wires that the scratch router does not report. Each such marker becomes a routing blockage, 20 nm wider than the marker, in the next round's scratch session. A blockage that a touched net cannot route around is dropped, and the held nets of its marker are released instead. A marker after the sixth round fails the stage. On the top of cb487c9 the third round ended clean with 20 blockages (runs record ECO route against held wires). The routed wires are encoded back into the repaired database; the stage fails on any net whose encoded length or shape count differs, and on any net left with pins and no wire. Run on the whole database instead, the router had passed over every net (27 minutes for 187 touched nets on the port) and lost access points on untouched SI pins (DRT-1231, runs record ECO route against held wires).
 
