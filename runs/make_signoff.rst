@@ -34,6 +34,10 @@ make signoff from a clean checkout
      - the port's detailed routing
      - 55 minutes
      - stopped by hand: the scratch runs of the same commit had found the port's ECO route failing on the 2 nets of one clock leaf and the top missing ``scan_out[3]`` (section Fifth start, at ebf915a, and runs record Top strip branches on the routes of 4d672af)
+   * - e79cde1
+     - running when this record was written: the port's detailed routing, in its third iteration with 1,509 markers after the second, 67 minutes in
+     - 
+     - its record follows when it ends
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
