@@ -35,9 +35,9 @@ make signoff from a clean checkout
      - 55 minutes
      - stopped by hand: the scratch runs of the same commit had found the port's ECO route failing on the 2 nets of one clock leaf and the top missing ``scan_out[3]`` (section Fifth start, at ebf915a, and runs record Top strip branches on the routes of 4d672af)
    * - e79cde1
-     - running when this record was written: the port's detailed routing, in its third iteration with 1,509 markers after the second, 67 minutes in
+     - running when this record was written (section Seventh start, at e79cde1)
      - 
-     - its record follows when it ends
+     - SIGNOFF PASS port 130 minutes in; the top in its ECO route
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -612,6 +612,274 @@ The ECO route of those 2 nets (scratch run at 4 threads, ``flow/lib/eco_route.tc
    [ERROR FLW-0052] eco: the router's checker left markers after round 6, listed in /var/cache/scratch_port/out/5_eco_check.rpt (child process exited abnormally)
 
 So the port's ECO must leave no net to route. From f5d2228 the port's routing stage gives every leaf of 16 or more flops spread over more than 40 um a BUFx12f before global routing (6 leaves of this port, 40.3 to 52.1 um, among them ``clkbuf_leaf_6_core_clk_regs``); the routing stage of that rule on this port's tree (scratch run) read setup +5.8 ps and hold +14.5 ps after its repair on the global routes.
+
+Seventh start, at e79cde1
+-------------------------
+
+The seventh run started in a new clone at e79cde1 with the strips across the port channels, the trunk counted 15 ps smaller before routing, the ECO's slew fixed by faster Vt and its repair without margin, the port's wide leaves on BUFx12f before routing, and the port's scan_out budget with the top's 265 ps. When this record was written it was in the top's ECO route. The steps that had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (min)
+     - end (min)
+     - time (min)
+     - threads
+     - peak memory (GB)
+     - exit
+   * - cluster/synth
+     - 0.0
+     - 0.2
+     - 0.2
+     - 1
+     - 0.1
+     - 0
+   * - port/synth
+     - 0.0
+     - 1.2
+     - 1.2
+     - 1
+     - 0.2
+     - 0
+   * - port/floorplan
+     - 1.2
+     - 2.5
+     - 1.3
+     - 7
+     - 1.0
+     - 0
+   * - port/block_lef
+     - 2.5
+     - 2.5
+     - 0.0
+     - 7
+     - 0.2
+     - 0
+   * - port/global_place
+     - 2.5
+     - 6.7
+     - 4.2
+     - 7
+     - 0.7
+     - 0
+   * - port/place
+     - 6.7
+     - 7.1
+     - 0.5
+     - 7
+     - 0.7
+     - 0
+   * - port/clock
+     - 7.1
+     - 9.9
+     - 2.7
+     - 7
+     - 1.4
+     - 0
+   * - port/views_cts_slow
+     - 9.9
+     - 10.2
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - port/route
+     - 9.9
+     - 19.4
+     - 9.5
+     - 7
+     - 1.9
+     - 0
+   * - port/views_cts_typical
+     - 10.2
+     - 10.7
+     - 0.5
+     - 7
+     - 0.8
+     - 0
+   * - port/views_cts_fast
+     - 10.7
+     - 11.1
+     - 0.4
+     - 7
+     - 0.8
+     - 0
+   * - cluster/floorplan
+     - 11.1
+     - 15.1
+     - 4.0
+     - 7
+     - 2.3
+     - 0
+   * - cluster/global_place
+     - 15.1
+     - 17.3
+     - 2.1
+     - 7
+     - 0.5
+     - 0
+   * - cluster/place
+     - 17.3
+     - 17.5
+     - 0.3
+     - 7
+     - 0.9
+     - 0
+   * - cluster/clock
+     - 17.5
+     - 27.1
+     - 9.5
+     - 7
+     - 1.2
+     - 0
+   * - port/detail_route
+     - 19.4
+     - 88.0
+     - 68.6
+     - 11
+     - 18.4
+     - 0
+   * - port/views_route_slow
+     - 88.0
+     - 88.6
+     - 0.7
+     - 7
+     - 0.9
+     - 0
+   * - port/eco
+     - 88.0
+     - 91.6
+     - 3.6
+     - 7
+     - 2.4
+     - 0
+   * - port/views_route_typical
+     - 88.6
+     - 89.2
+     - 0.6
+     - 7
+     - 0.9
+     - 0
+   * - port/views_route_fast
+     - 89.2
+     - 89.9
+     - 0.7
+     - 7
+     - 0.9
+     - 0
+   * - cluster/route
+     - 89.9
+     - 104.1
+     - 14.2
+     - 7
+     - 2.2
+     - 0
+   * - port/eco_route
+     - 91.6
+     - 100.9
+     - 9.3
+     - 7
+     - 7.5
+     - 0
+   * - port/finish
+     - 100.9
+     - 101.4
+     - 0.5
+     - 7
+     - 0.7
+     - 0
+   * - port/gds
+     - 101.4
+     - 101.6
+     - 0.2
+     - 1
+     - 0.6
+     - 0
+   * - port/final_report_func_slow
+     - 101.6
+     - 102.2
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - port/final_report_scan_shift_slow
+     - 102.2
+     - 102.7
+     - 0.5
+     - 7
+     - 0.9
+     - 0
+   * - port/final_report_func_fast
+     - 102.7
+     - 103.3
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - port/final_report_scan_shift_fast
+     - 103.3
+     - 103.8
+     - 0.6
+     - 7
+     - 0.9
+     - 0
+   * - port/views_slow
+     - 103.8
+     - 104.5
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - cluster/detail_route
+     - 104.1
+     - 136.4
+     - 32.2
+     - 7
+     - 17.0
+     - 0
+   * - port/views_typical
+     - 104.5
+     - 105.0
+     - 0.6
+     - 7
+     - 1.0
+     - 0
+   * - port/views_fast
+     - 105.0
+     - 105.8
+     - 0.7
+     - 7
+     - 1.0
+     - 0
+   * - port/signoff
+     - 105.8
+     - 130.4
+     - 24.6
+     - 6
+     - 7.9
+     - 0
+   * - cluster/eco
+     - 136.4
+     - 138.2
+     - 1.8
+     - 7
+     - 2.4
+     - 0
+
+Last step ended 138.2 minutes after the start.
+
+The port's routing stage gave 6 wide leaves a BUFx12f (FLW-0069) and read setup +11.9 ps and hold +15.0 ps after its repair on the global routes. Its detailed routing ended with 0 markers in 68.6 minutes at 11 threads (19.3 GB). On the extraction the port read setup +8.9 ps and hold +6.9 ps before any change. The ECO swapped 6 drivers to SLVT for slew (FLW-0067, 322.4 to 377.0 ps at their loads), put one slew buffer on the net that still read over the limit, and found no setup or hold violation: 1 cell and 2 nets, routed clean in the second round::
+
+   [INFO FLW-0030] eco: 1 cells new, resized or moved, 2 nets to route again
+   [INFO FLW-0054] eco check: 5 tiles, 0 markers on routed nets, each a blockage for the next round
+
+The port's sign-off run inside ``make signoff`` (``signoff run signoff/port.toml -j 6 --out build/signoff/port``, 24.6 minutes, 8.3 GB) gave SIGNOFF PASS with every check passed or not applicable (lock, frozen, antenna, rebuilt, levels and faults not applicable). Its figures from ``report.json``: setup in func +8.9 ps at SS, +72.2 ps at TT, +94.0 ps at FF; hold +13.2, +13.7 and +6.9 ps; scan_shift setup +455.0 ps at SS; clock-pin slew 58.1 ps; port register skew 41.5 ps (limit 42.7 ps); IR drop 0.366%; 46,024 placed cells, 6,812.3 um2, 57.7%; power 41.58 mW.
+
+The top's tree read its branches 1.8 to 15.0 ps late against the registers' mean with every branch built. Its routing stage put 1 delay buffer ahead of the trunk's root (23.2 ps counted, FLW-0034), took one buffer off each strip chain, and read setup -107.5 ps and hold -8.1 ps after its repair on the global routes. Detailed routing ended with 0 markers in 32.3 minutes (17.9 GB). On the extraction the top read setup -0.1 ps and hold -12.8 ps before the ECO's changes; one Vt swap and 23 drivers in LVT for slew took setup to +9.1 ps. The port pins stood 15.5 ps from their place, under a third of a stage, so the trunk took no buffer. The strip branches read 40.9 to 55.2 ps late, and each gave up 2 delay buffers. The repair then added 2 slew buffers and 1 hold buffer, and found no setup violation::
+
+   [INFO FLW-0032] eco: strip branch 0 was 55.2 ps from the registers' mean with 12 delay buffers of 24.1 ps; change of -2
+   [INFO FLW-0030] eco: 3 cells new, resized or moved, 8 nets to route again
 
 Plan of the hierarchical run
 ----------------------------
