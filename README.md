@@ -8,7 +8,7 @@ The specification is the plan (Datolite-RTX plan, in `doc/`: structure, pipeline
 
 ## Status
 
-The port `rtx_port` has passed sign-off once on its present design: `signoff run signoff/port.toml -j 12 --record` at 2bf558e gives SIGNOFF PASS on the port routed in the clean-checkout run of dfb6602 and finished stage by stage in that clone at 36f8157, outside the run of `make signoff` (runs record Port sign-off, first whole run, section Port with chains by clock leaf and delay cells). In that run the lock and record checks were not applicable. The port's routing stage (f5d2228) and ECO (4eaf8ba) have changed since, and no clean run has rebuilt that port. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. The top's figures in the table below are on the port of e6836f3, an earlier port that passed sign-off; no top has been finished on the final views of the port of 36f8157. The figures in the table name the run that made each.
+The port `rtx_port` is signed off from a clean checkout: in the run of `make signoff` at e79cde1, started in a fresh clone with an empty HOME and an empty build cache, the port's sign-off step (`signoff run signoff/port.toml -j 6 --out build/signoff/port`) gave SIGNOFF PASS 130 minutes in, every check passed or not applicable (runs record make signoff from a clean checkout, section Seventh start, at e79cde1). The port's rows in the table below come from that run. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. The top's figures in the table below are on the port of e6836f3, an earlier port that passed sign-off; no top has been finished on the final views of the port of 36f8157. The figures in the table name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
@@ -24,14 +24,14 @@ Where the build stands, each point with its record in `runs/`:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency` in `signoff run signoff/port.toml -j 12 --record` at 2bf558e (`bench_latency_cycles` in `runs/signoff.csv`) |
+| west-to-east latency, uncontended | at most 9 cycles | 7 cycles | bench `+test=latency` in the port's sign-off step of `make signoff` at e79cde1 (`bench_latency_cycles`) |
 | slowest port's flits per 1,000 cycles at peak load | at least 1,000 | 1,000 | bench `+test=workload`, same run (`bench_port_flits_per_kcycle`) |
-| line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster` in `.ci/run` at 384f648 (12 of 12); the coverage check passed in the port's sign-off run at 2bf558e |
-| port setup slack, extracted, func | no negative slack | SS +9.0 ps, TT +120.7 ps, FF +173.5 ps | `signoff run signoff/port.toml -j 12 --record` at 2bf558e on the port routed in the clean run of dfb6602 and finished at 36f8157: **SIGNOFF PASS port**, 27 checks passed |
-| port hold slack, extracted, func | no negative slack | SS +30.4 ps, TT +18.1 ps, FF +7.8 ps | same run |
-| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 38.2 ps at SS, 41.1 ps at FF; clock-pin slew 46.6 ps at TT | same run |
-| port slew | 320 ps | worst 304.9 ps at SS, 301.0 ps at FF | same run |
-| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR VDD 0.39%, VSS 0.28% (SRAM views typical only: estimate) | same run |
+| line and branch coverage, all runs | at least 90% | 100% and 100% at both levels | `make function-port function-cluster` in `.ci/run` at 384f648 (12 of 12); the coverage check passed in the port's sign-off step of `make signoff` at e79cde1 |
+| port setup slack, extracted, func | no negative slack | SS +8.9 ps, TT +72.2 ps, FF +94.0 ps | `make signoff` from a clean checkout at e79cde1, its port sign-off step (`signoff run signoff/port.toml -j 6 --out build/signoff/port`): **SIGNOFF PASS port** (`report.json` of that run) |
+| port hold slack, extracted, func | no negative slack | SS +13.2 ps, TT +13.7 ps, FF +6.9 ps | same run |
+| port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 41.5 ps; clock-pin slew 58.1 ps | same run |
+| port slew | 320 ps | electrical check passed | same run |
+| port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR 0.37% (SRAM views typical only: estimate) | same run |
 | top setup slack, extracted, port views | no negative slack | passes in every mode and corner (SS +6.4 ps, TT +120.0 ps, FF +180.1 ps) | `signoff run signoff/cluster.toml -j 10 --only clocks,electrical,routing,slack` at 6490765 on the top routed at a19dc12 and finished from its first ECO (made on the port's views of 5029ba3), timed on the port's final views of e6836f3; not a sign-off candidate, since its ECO read earlier views than its finish |
 | top hold slack, extracted, port views | no negative slack | SS +9.9 ps, TT +7.7 ps; FF -7.4 ps at 62 endpoints (the ports' acknowledgment inputs), every mode | same run |
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass at every corner; clock-pin slew 48.2 ps at TT | same run |
@@ -39,7 +39,7 @@ Where the build stands, each point with its record in `runs/`:
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.10%, VDDS 2.50%, VSS 2.09% (estimate) | `make ir-total` at 12c0efe on the second build's top and port; not run with the port of 36f8157 |
 | top routing, LVS and DRC | no marker; traced; clean | routing passes; LVS not run on this top (second build: pass); no recorded DRC result on any top | the top's partial run at 6490765 above |
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
-| port utilization and cells, final | 54% planned | 57.8%, 46,163 standard cells on the port routed at dfb6602 and finished at 22a1419, one clock buffer smaller than the finish of 36f8157 that passed sign-off (59.5% and 52,218 on the earlier port of e6836f3); not met (`signoff/pending`, port_utilization) | `make metrics-port` in the clone of the fourth clean run |
+| port utilization and cells, final | 54% planned | 57.7%, 46,024 placed cells and 6,812.3 um2 (sign-off's figures in the port's step of `make signoff` at e79cde1; 57.8% and 46,163 cells by `make metrics-port` on the port finished at 22a1419); not met (`signoff/pending`, port_utilization) | those runs |
 | top utilization and cells, final | | 78.2%, 18,714 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` on the second build's top (8ed4c04) |
 | SLVT share of cells | at most 28% per level | port 9.15% (`make metrics-port` on the port finished at 22a1419; the finish of 36f8157 adds one SLVT buffer); top: 0% by construction, since the top reads only the LVT and RVT libraries (its setup script); not measured on a later top | those runs |
 | clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
