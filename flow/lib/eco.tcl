@@ -2,7 +2,6 @@ source flow/lib/session.tcl
 read_corner_libs slow fast
 read_db $out/5_route.odb
 set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
 set_kit_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -17,6 +16,13 @@ proc read_extraction {} {
   }
 }
 read_extraction
+# The SDC is read on the extraction. Its input and output delays count from
+# the register clock pin nearest the registers' mean arrival, chosen when the
+# SDC is read. Read before the extraction, the choice was made on arrivals
+# without wires, and on the top of e79cde1 the ECO read +4.9 ps of hold at FF
+# at u_port6/ack_selective[24] where the final report, which reads its SDC on
+# the extraction, read -16.7 ps.
+read_checked_sdc $flow_sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -2,7 +2,6 @@ source flow/lib/session.tcl
 read_corner_libs slow fast
 read_db $out/5_route.odb
 set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
 set_kit_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -10,6 +9,9 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_route.spef
 }
+# On the extraction, as in the ECO stage: the SDC's pin delays count from a
+# register chosen when it is read.
+read_checked_sdc $flow_sdc
 set block [ord::get_db_block]
 
 # VT SWAPS FOR SETUP
