@@ -37,7 +37,7 @@ make signoff from a clean checkout
    * - e79cde1
      - running when this record was written (section Seventh start, at e79cde1)
      - 
-     - SIGNOFF PASS port 130 minutes in; the top in its ECO route
+     - SIGNOFF PASS port 130 minutes in; the top finished 156 minutes in, with hold -16.7 ps at FF in its final reports, and then in its sign-off step
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -616,7 +616,7 @@ So the port's ECO must leave no net to route. From f5d2228 the port's routing st
 Seventh start, at e79cde1
 -------------------------
 
-The seventh run started in a new clone at e79cde1 with the strips across the port channels, the trunk counted 15 ps smaller before routing, the ECO's slew fixed by faster Vt and its repair without margin, the port's wide leaves on BUFx12f before routing, and the port's scan_out budget with the top's 265 ps. When this record was written it was in the top's ECO route. The steps that had ended:
+The seventh run started in a new clone at e79cde1 with the strips across the port channels, the trunk counted 15 ps smaller before routing, the ECO's slew fixed by faster Vt and its repair without margin, the port's wide leaves on BUFx12f before routing, and the port's scan_out budget with the top's 265 ps. When this record was written it was in the top's sign-off step, with the light checks beside it. The steps that had ended:
 
 .. list-table::
    :header-rows: 1
@@ -866,8 +866,71 @@ The seventh run started in a new clone at e79cde1 with the strips across the por
      - 7
      - 2.4
      - 0
+   * - cluster/eco_route
+     - 138.2
+     - 154.3
+     - 16.1
+     - 7
+     - 11.1
+     - 0
+   * - cluster/finish
+     - 154.3
+     - 154.6
+     - 0.2
+     - 7
+     - 1.0
+     - 0
+   * - cluster/gds
+     - 154.6
+     - 154.8
+     - 0.2
+     - 1
+     - 0.7
+     - 0
+   * - cluster/final_report_func_slow
+     - 154.8
+     - 155.0
+     - 0.2
+     - 7
+     - 0.6
+     - 0
+   * - cluster/final_report_func_vdds_off_slow
+     - 155.0
+     - 155.2
+     - 0.2
+     - 7
+     - 0.6
+     - 0
+   * - cluster/final_report_scan_shift_slow
+     - 155.2
+     - 155.3
+     - 0.2
+     - 7
+     - 0.6
+     - 0
+   * - cluster/final_report_func_fast
+     - 155.3
+     - 155.5
+     - 0.2
+     - 7
+     - 0.6
+     - 0
+   * - cluster/final_report_func_vdds_off_fast
+     - 155.5
+     - 155.8
+     - 0.2
+     - 7
+     - 0.6
+     - 0
+   * - cluster/final_report_scan_shift_fast
+     - 155.8
+     - 156.0
+     - 0.2
+     - 7
+     - 0.6
+     - 0
 
-Last step ended 138.2 minutes after the start.
+Last step ended 156.0 minutes after the start.
 
 The port's routing stage gave 6 wide leaves a BUFx12f (FLW-0069) and read setup +11.9 ps and hold +15.0 ps after its repair on the global routes. Its detailed routing ended with 0 markers in 68.6 minutes at 11 threads (19.3 GB). On the extraction the port read setup +8.9 ps and hold +6.9 ps before any change. The ECO swapped 6 drivers to SLVT for slew (FLW-0067, 322.4 to 377.0 ps at their loads), put one slew buffer on the net that still read over the limit, and found no setup or hold violation: 1 cell and 2 nets, routed clean in the second round::
 
@@ -880,6 +943,19 @@ The top's tree read its branches 1.8 to 15.0 ps late against the registers' mean
 
    [INFO FLW-0032] eco: strip branch 0 was 55.2 ps from the registers' mean with 12 delay buffers of 24.1 ps; change of -2
    [INFO FLW-0030] eco: 3 cells new, resized or moved, 8 nets to route again
+
+The top's ECO route converged in its third round (14 nets with the 6 held nets it released, 0 markers from the checker over 34 tiles), and the top was finished 156 minutes into the run. Its final reports read setup +9.1 ps at SS in func, func_vdds_off and scan_shift (+106.2 ps in scan_shift), hold +6.3 ps at SS, setup +191.5 ps at FF, and hold -16.7 ps at FF at 11 endpoints (TNS -348.4 ps), 10 of them the acknowledgment inputs of port 6 such as ``u_port6/ack_selective[24]``::
+
+   Startpoint: port6_ack_selective[24] (input port clocked by core_clk)
+   Endpoint: u_port6 (rising edge-triggered flip-flop clocked by core_clk)
+    368.4  368.4   clock network delay (propagated)
+      0.0  368.4 v input external delay
+    ...
+    252.6  252.6   clock network delay (propagated)
+    140.2  400.9   library hold time
+          -16.7   slack (VIOLATED)
+
+The ECO had read that endpoint at +4.9 ps after its hold buffer. The input delays count from the register clock pin nearest the registers' mean arrival, chosen when the SDC is read (``at_mean_arrival`` of the sign-off command's SDC helpers). The ECO read its SDC before the extraction, so the choice was made on arrivals without wires; the final report reads its SDC on the extraction. From 00189f3 the ECO and its Vt session read the SDC on the extraction. Run so on this top's routed database (scratch ECO at 00189f3, 4 threads), the ECO read hold -18.9 ps at the start, found 5 endpoints and put in 5 hold buffers: 7 cells and 16 nets. This is the same class as the -7.4 ps at FF at the ports' acknowledgment inputs of the partial top run at 6490765.
 
 Plan of the hierarchical run
 ----------------------------
