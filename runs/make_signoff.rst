@@ -37,7 +37,7 @@ make signoff from a clean checkout
    * - e79cde1
      - running when this record was written (section Seventh start, at e79cde1)
      - 
-     - SIGNOFF PASS port 130 minutes in; the top finished 156 minutes in, with hold -16.7 ps at FF in its final reports, and then in its sign-off step
+     - SIGNOFF PASS port 130 minutes in; SIGNOFF FAIL cluster 190 minutes in (drc, slack, record, and the stale row of macros); the checks after it still running
 
 The first run found a fault that the stage-by-stage runs had not shown::
 
@@ -956,6 +956,17 @@ The top's ECO route converged in its third round (14 nets with the 6 held nets i
           -16.7   slack (VIOLATED)
 
 The ECO had read that endpoint at +4.9 ps after its hold buffer. The input delays count from the register clock pin nearest the registers' mean arrival, chosen when the SDC is read (``at_mean_arrival`` of the sign-off command's SDC helpers). The ECO read its SDC before the extraction, so the choice was made on arrivals without wires; the final report reads its SDC on the extraction. From 00189f3 the ECO and its Vt session read the SDC on the extraction. Run so on this top's routed database (scratch ECO at 00189f3, 4 threads), the ECO read hold -18.9 ps at the start, found 5 endpoints and put in 5 hold buffers: 7 cells and 16 nets. This is the same class as the -7.4 ps at FF at the ports' acknowledgment inputs of the partial top run at 6490765.
+
+The top's sign-off step (``signoff run signoff/cluster.toml -j 11 --out build/signoff/cluster``, 34 minutes, the light checks beside it) ended 190 minutes into the run::
+
+   SIGNOFF FAIL cluster (not signed off): 25 passed; failed: macros, drc, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- macros failed only on the stale pending row ``cluster:macros`` ("nothing fails under the pending row"): the top laid out on the frozen LEF passes, and the row is removed.
+- drc, the first verdict on any top: 711 markers of M6.W.2 (vertical width of M6 over 640 nm), 1,541 of M7.W.2 (horizontal width of M7 over 640 nm) and 140 of V7.M7.EN.1, at places such as (33.59, 398.24) in the spine and (248.99, 132.18) at the east edge of the column. These are the via stacks of the top's power grid (M5 to M8 in the spine, the ports' M6 pins to M9), whose pads on M6 and M7 are as wide as the straps they join. Not yet worked on.
+- slack: hold -16.7 ps at FF at 45 endpoints (TNS -348.4 ps) and -3.8 ps at TT at ``scan_in[10]`` to ``north_data[195]_reg/SI``; setup +9.1 ps at SS.
+- record: ``runs/signoff.csv`` has no row for the top yet.
+
+The light checks beside it passed on this run's final databases and netlists: check-views, clamp-check (1,260 clamps, at most 3.4 um away), metrics-port (57.67%, 46,024 cells, SLVT 9.08%), metrics-cluster (78.18%, 16,721 cells, no SLVT), clock-slew-port, clock-slew-cluster, layout-cases, scan-shift-port, scan-shift-cluster, scan-shift-fails and fourstate-netlist-reset. fourstate-netlist-power-off and the checks after the top's sign-off (flat timing, IR pictures and totals, hand-off and its checks) had not ended when this record was written.
 
 Plan of the hierarchical run
 ----------------------------
