@@ -8,11 +8,11 @@ The specification is the plan (Datolite-RTX plan, in `doc/`: structure, pipeline
 
 ## Status
 
-The port `rtx_port` is signed off from a clean checkout: in the run of `make signoff` at e79cde1, started in a fresh clone with an empty HOME and an empty build cache, the port's sign-off step (`signoff run signoff/port.toml -j 6 --out build/signoff/port`) gave SIGNOFF PASS 130 minutes in, every check passed or not applicable (runs record make signoff from a clean checkout, section Seventh start, at e79cde1). The port's rows in the table below come from that run. The top `rtx_cluster` is not signed off, and `make signoff` has not yet run to its end from a clean checkout, so the design as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause. No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. The top's figures in the table below are on the port of e6836f3, an earlier port that passed sign-off; no top has been finished on the final views of the port of 36f8157. The figures in the table name the run that made each.
+The port `rtx_port` is signed off from a clean checkout: in the run of `make signoff` at e79cde1, started in a fresh clone with an empty HOME and an empty build cache, the port's sign-off step (`signoff run signoff/port.toml -j 6 --out build/signoff/port`) gave SIGNOFF PASS 130 minutes in, every check passed or not applicable (runs record make signoff from a clean checkout, section Seventh start, at e79cde1). The port's rows in the table below come from that run. The top `rtx_cluster` is not signed off: in the same run its sign-off step gave SIGNOFF FAIL cluster, 25 checks passed, failed on DRC (711 M6.W.2, 1,541 M7.W.2 and 140 V7.M7.EN.1 markers at the power grid's via stacks), hold (-16.7 ps at FF at 45 endpoints, -3.8 ps at TT at 1) and the missing record, with setup +9.1 ps at SS. The hold miss came from the ECO reading its SDC before the extraction, which 00189f3 mends; the DRC markers are not yet worked on. So the design as a whole is not signed off, and `make signoff` has not yet passed from a clean checkout. Every miss stands in `signoff/pending` with its figure and cause. No top has a recorded DRC result: the first whole run of the top (47e4b69) reached DRC without a recorded verdict, and later runs left DRC out. The top's figures in the table below are on the port of e6836f3, an earlier port that passed sign-off; no top has been finished on the final views of the port of 36f8157. The figures in the table name the run that made each.
 
 Where the build stands, each point with its record in `runs/`:
 
-- Seven clean-checkout runs of `make signoff` have been started. None of the first six reached the end, and the seventh, at e79cde1, has no record yet. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes and ended in the port's ECO route. The run of 4d672af was stopped in its sixth round with 2 router markers left, and those of dfb6602 and ebf915a failed on 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped in the port's detailed routing once scratch runs had found two more faults.
+- Seven clean-checkout runs of `make signoff` have been started. None of the first six reached the end. The seventh, at e79cde1, passed the port (130 minutes), routed the top's ECO clean (3 cells, 8 nets) and failed the top's sign-off 190 minutes in; its later checks had not ended when this was written. The runs of 4d672af, dfb6602 and ebf915a reached the port's routed views in 77, 79 and 86 minutes and ended in the port's ECO route. The run of 4d672af was stopped in its sixth round with 2 router markers left, and those of dfb6602 and ebf915a failed on 4 and 5 checker markers (runs record make signoff from a clean checkout). The run of 4eaf8ba was stopped in the port's detailed routing once scratch runs had found two more faults.
 - On the port of ebf915a the ECO route failed after six rounds even for the 2 nets of one clock leaf (`clkbuf_leaf_6_core_clk_regs`, 68.9 ps at its clock pins on the extraction against 43.2 ps estimated), in a scratch run at 4eaf8ba. Earlier ECO routes of 4, 6 and 13 nets converged (22a1419, 36f8157, e6836f3). From 4eaf8ba the ECO fixes slew by a faster Vt, which keeps the wires, and repairs without margin. From f5d2228 the routing stage gives wide clock leaves a BUFx12f, so that the port's ECO should need Vt swaps only.
 - The port of dfb6602, finished at 22a1419, failed sign-off only on clock-pin slew (61.9 ps at TT at 10 pins of one SLVT leaf against 60 ps). From 36f8157 the ECO gives such a leaf a BUFx12f, and the port then passed with setup +9.0 ps at SS, hold +7.8 ps at FF and clock-pin slew 46.6 ps at TT.
 - The port's clock stage orders each scan chain again by clock leaf and takes the kit's delay cells for its hold repair. On the same placement its routing stage then reads setup +7.4 ps and hold +14.0 ps with 46,115 cells and 6,824.8 um2, against -30.9 ps, +14.4 ps, 53,834 cells and 7,331.2 um2 (runs record Port hold buffers). The port finished at 22a1419 reads 57.8% and 46,163 cells (`make metrics-port`) against the plan's 54%. The finish of 36f8157 has one larger clock buffer, and its sign-off records 6,828.92 um2 of cells in `runs/signoff.csv`; its utilization was not measured.
