@@ -966,6 +966,8 @@ The top's sign-off step (``signoff run signoff/cluster.toml -j 11 --out build/si
 - slack: hold -16.7 ps at FF at 45 endpoints (TNS -348.4 ps) and -3.8 ps at TT at ``scan_in[10]`` to ``north_data[195]_reg/SI``; setup +9.1 ps at SS.
 - record: ``runs/signoff.csv`` has no row for the top yet.
 
+Among the 25 checks that passed: ir (worst rail 1.74% against 2.0%), clocks (clock-pin slew 52.2 ps), electrical, routing, lvs, macros' own items and the bench; the top has 16,721 placed cells at 78.2% (sign-off's figures).
+
 The light checks beside it passed on this run's final databases and netlists: check-views, clamp-check (1,260 clamps, at most 3.4 um away), metrics-port (57.67%, 46,024 cells, SLVT 9.08%), metrics-cluster (78.18%, 16,721 cells, no SLVT), clock-slew-port, clock-slew-cluster, layout-cases, scan-shift-port, scan-shift-cluster, scan-shift-fails and fourstate-netlist-reset. fourstate-netlist-power-off and the checks after the top's sign-off (flat timing, IR pictures and totals, hand-off and its checks) had not ended when this record was written.
 
 Plan of the hierarchical run
