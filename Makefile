@@ -339,10 +339,12 @@ SIGNOFF_SPEFS := $(FLOW)/cluster/final.spef $(FLOW)/port/final.spef
 # The checks of the first list run beside the top's sign-off run, at 4
 # threads beside its 11. Flat timing waits for it, to keep away from its DRC
 # and LVS in memory, and the IR pictures, the IR totals and the hand-off read
-# its IR results.
+# its IR results. The top's scan-shift bench waits too: built beside the
+# top's sign-off run of a7e1478 its Verilator build exited with 2, and built
+# again alone in the same clone it passed in 2.4 minutes.
 SIGNOFF_BESIDE := check-views clamp-check metrics-port metrics-cluster clock-slew-port clock-slew-cluster \
-  layout-cases scan-shift-port scan-shift-cluster scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off
-SIGNOFF_AFTER := flat-timing ir-maps ir-total handoff check-timing-model check-upf check-abstract
+  layout-cases scan-shift-port scan-shift-fails fourstate-netlist-reset fourstate-netlist-power-off
+SIGNOFF_AFTER := flat-timing scan-shift-cluster ir-maps ir-total handoff check-timing-model check-upf check-abstract
 SIGNOFF_CHECKS := $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER)
 
 .PHONY: signoff signoff-layout signoff-port-built signoff-port signoff-cluster check-views $(SIGNOFF_CHECKS)

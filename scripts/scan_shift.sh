@@ -86,8 +86,9 @@ case $simulator in
       --x-assign unique --x-initial unique -CFLAGS -O1 -I"$out" --top-module scan_shift_tb \
       --Mdir "$out/obj" -o scan_shift_sim \
       "$out/blocks.vlt" tests/scan/scan_shift_tb.sv $netlists $models $cells > "$out/compile.log" 2>&1 || {
-      grep -m 20 "%Error" "$out/compile.log"
+      grep -m 20 -i "%Error\|error:\|killed\|signal" "$out/compile.log"
       tail -n 5 "$out/compile.log"
+      cp "$out/compile.log" "$out/compile_failed.log"
       fail "the bench does not compile"
     }
     run="$out/obj/scan_shift_sim +verilator+seed+7 +verilator+rand+reset+2"

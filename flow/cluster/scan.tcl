@@ -12,3 +12,8 @@ set scan_loop 1
 # The top's own chains leave through an AND with test_mode, so that scan_out
 # is 0 outside test. Chains 0 to 7 pass port 7's scan clamp.
 set scan_out_gate test_mode
+
+# The port buffer of each of these chains stands beside its scan_out pin. At
+# the chain's end it drove 29.6 fF over 128 um to scan_out[11] and sign-off
+# read 340.4 ps of slew at SS against 320 ps (top of a7e1478).
+set scan_out_at_pin 1

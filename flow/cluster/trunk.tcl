@@ -100,12 +100,18 @@ if {$trunk_root eq "" || $register_root eq "NULL"} { error "trunk: no port trunk
 proc balance_trunk {register_arrival stage} {
   global block step insertion trunk_root register_root buffers delayed gap
   set gap [expr {$register_arrival - $insertion - [port_pins_mean]}]
-  # Before routing the gap is read on the platform's clock estimate, and the
-  # extraction then read the port pins 11.8 and 17.4 ps later than the
-  # routing stage had left them (-12.9 and -18.6 ps at the ECO of the tops
-  # of ebf915a and 4eaf8ba, scratch runs, against -1.1 and -1.2 ps counted),
-  # so that stage counts the gap 15 ps smaller.
-  if {$stage eq "route"} { set gap [expr {$gap - 15e-12}] }
+  # Before routing the gap is read on the platform's clock estimate. Without
+  # the T2 banks the extraction read it 11.8 to 17.4 ps smaller than the
+  # estimate (tops of ebf915a, 4eaf8ba and 6ee0ad9). With the T2 banks, whose
+  # 576 registers sit halfway along the spine, the registers' mean drops less
+  # from estimate to extraction than the ports' clock pins do, and on the top
+  # of a7e1478 the gap read 331.7 ps less the insertion on the estimate and
+  # 369.9 ps on the extraction: the routing stage counted 9.0 ps after its
+  # old 15 ps correction, and the ECO read 64.7 ps and put 3 delay buffers
+  # ahead of the trunk, whose hold repair then took 297 buffers and 607 nets.
+  # So this stage counts the gap 38 ps larger, the shift measured on the last
+  # build with the present floor plan.
+  if {$stage eq "route"} { set gap [expr {$gap + 38e-12}] }
   set buffers [expr {int(round(abs($gap) / $step))}]
   # On the extraction a buffer goes in only when it takes at least a third of
   # a stage off the gap, since each one there costs a hold repair with 15 ps

@@ -109,6 +109,20 @@ foreach port $resets {
 }
 close $stream
 exec python3 flow/lib/check_tables.py $views/${design}_$corner.lib $views/${design}_${corner}_derates.txt {*}$parts >@ stdout 2>@ stderr
+
+# NOMINAL VIEW
+# The same tables without the derates, for the top's hand-off model: that
+# model is written nominal (write_timing_model sets the derates aside), and
+# with the derated port views inside it its east inputs read 17.7 to 28.9 ps
+# from the flat layout without derates at SS (top of a7e1478).
+set stream [open $views/${design}_${corner}_derates.txt]
+set zero [open $views/${design}_${corner}_nominal_derates.txt w]
+while {[gets $stream line] >= 0} {
+  puts $zero [regsub {\S+$} $line 0]
+}
+close $stream
+close $zero
+exec python3 flow/lib/check_tables.py $views/${design}_${corner}_nominal.lib $views/${design}_${corner}_nominal_derates.txt {*}$parts >@ stdout 2>@ stderr
 foreach part $parts {
   file delete [lindex [split $part :] 1]
 }

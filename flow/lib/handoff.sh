@@ -47,11 +47,28 @@ for corner in $corners; do
   echo "rtx_port_${corner}_early.lib: $(grep 'FLW-0062' $logs/port_views_$corner.log | sed 's/.*outputs/outputs/')"
 done
 
-# CLUSTER TIMING MODELS AND ABSTRACT
-# Each corner in a session of its own, on the port's final views, with the
-# port's early views for min analysis.
+# NOMINAL PORT VIEWS
+# The cluster's model is written nominal, as write_timing_model writes it, so
+# the ports inside it are timed on the port's nominal views (the same check
+# tables without the port's derates, flow/lib/abstract.tcl), each with its
+# early library. They serve only the model below and are not handed off.
+nominal=${out}_nominal
+rm -rf $nominal
+mkdir -p $nominal/source $nominal/port
 for corner in $corners; do
-  LEVEL=cluster OUT=$cluster THREADS=$threads BLOCK_VIEWS=$views BLOCK_EARLY=$out/port CORNER=$corner VIEWS=$out/cluster \
+  [ -s $views/rtx_port_${corner}_nominal.lib ] || fail "no nominal port view $views/rtx_port_${corner}_nominal.lib"
+  cp $views/rtx_port_${corner}_nominal.lib $nominal/source/rtx_port_$corner.lib
+  LEVEL=port OUT=$port THREADS=$threads BLOCK_VIEWS=$nominal/source CORNER=$corner VIEWS=$nominal/port \
+    openroad -no_init -no_splash -exit flow/lib/handoff_views.tcl > $logs/port_nominal_views_$corner.log 2>&1 ||
+    { tail -20 $logs/port_nominal_views_$corner.log; fail "nominal port views at $corner"; }
+  [ -s $nominal/port/rtx_port_${corner}_early.lib ] || fail "no early nominal port view written at $corner"
+done
+
+# CLUSTER TIMING MODELS AND ABSTRACT
+# Each corner in a session of its own, on the port's nominal views, with
+# their early views for min analysis.
+for corner in $corners; do
+  LEVEL=cluster OUT=$cluster THREADS=$threads BLOCK_VIEWS=$nominal/port BLOCK_EARLY=$nominal/port CORNER=$corner VIEWS=$out/cluster \
     openroad -no_init -no_splash -exit flow/lib/handoff_views.tcl > $logs/cluster_views_$corner.log 2>&1 ||
     { tail -20 $logs/cluster_views_$corner.log; fail "cluster views at $corner"; }
   [ -s $out/cluster/rtx_cluster_$corner.lib ] || fail "no model written at $corner"

@@ -13,6 +13,24 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/${::env(LEVEL)}_abstract.sdc
 read_spef $out/final.spef
 
+# CLOCK PIN SLEW
+# The model's arcs are tables over output load alone, taken at the session's
+# clock slew. The top's model takes the slew that the input driver of the
+# mode SDCs (BUFx4) gives its clock pins at each corner (ps, the routed top of
+# a7e1478 with the func SDC), as the port's views take the top's. At an ideal
+# edge the model's ring outputs read 10.3 to 10.6 ps early at SS against the
+# flat layout (check-timing-model on that top).
+array set clock_pin_slew {
+  slow    {core_clk 56 ring_clk 38}
+  typical {core_clk 41 ring_clk 26}
+  fast    {core_clk 33 ring_clk 19}
+}
+if {$design eq "rtx_cluster"} {
+  foreach {clock slew} $clock_pin_slew($corner) {
+    set_input_transition $slew [get_ports $clock]
+  }
+}
+
 # VIEWS
 # One corner a session, or the fast view would get the slow clock-to-output.
 # The port's model is its sign-off view, copied as it is.

@@ -128,6 +128,17 @@ proc loop_chain {chain pin} {
   return [concat $out [lreverse $back]]
 }
 
+# The point of the core nearest a pin.
+proc core_point_near {block bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # A port's net reaches its loads through the port buffer.
 proc buffered_net {net} {
   set terms [$net getITerms]
@@ -233,6 +244,11 @@ proc stitch_scan_chains {plan bands buffer_master {loop 0} {gate_net ""}} {
       [$gate findITerm B] connect [buffered_net [$block findNet $gate_net]]
       set gated [odb::dbNet_create $block scan_out_gated_$index]
       [$gate findITerm Y] connect $gated
+      # A level may put the port buffer beside its pin instead, so that the
+      # wire from the chain's end is the gate's, which the repair can buffer.
+      if {[info exists ::scan_out_at_pin] && $::scan_out_at_pin} {
+        lassign [core_point_near $block $output] x y
+      }
       set out_buffer [scan_buffer $block scan_out_buffer_$index $buffer_master $x $y]
       [$out_buffer findITerm A] connect $gated
     }
