@@ -15,15 +15,20 @@ read_spef $out/final.spef
 
 # CLOCK PIN SLEW
 # The model's arcs are tables over output load alone, taken at the session's
-# clock slew. The top's model takes the slew that the input driver of the
-# mode SDCs (BUFx4) gives its clock pins at each corner (ps, the routed top of
-# a7e1478 with the func SDC), as the port's views take the top's. At an ideal
-# edge the model's ring outputs read 10.3 to 10.6 ps early at SS against the
-# flat layout (check-timing-model on that top).
+# clock slew, and the clock slew moves its inputs and outputs in opposite
+# directions. check-timing-model on the top of a7e1478, against the flat
+# layout driven by the mode SDCs' BUFx4 (57 ps at core_clk and 38 ps at
+# ring_clk at SS), read the model's outputs 3.3 to 10.6 ps early and its
+# inputs 0.9 to 3.2 ps late at an ideal edge, and with the driver's own slews
+# the outputs 4.0 to 10.7 ps late and the inputs 8.2 to 12.8 ps early. The
+# model is written where both sides come nearest: about 0.3 of the driver's
+# slew on core_clk and 0.6 on ring_clk, at each corner (ps). With these and the
+# port's nominal views the check read every boundary port of that top within
+# 8.5 ps at SS and 7.4 ps at FF.
 array set clock_pin_slew {
-  slow    {core_clk 56 ring_clk 38}
-  typical {core_clk 41 ring_clk 26}
-  fast    {core_clk 33 ring_clk 19}
+  slow    {core_clk 16 ring_clk 22}
+  typical {core_clk 12 ring_clk 15}
+  fast    {core_clk 10 ring_clk 11}
 }
 if {$design eq "rtx_cluster"} {
   foreach {clock slew} $clock_pin_slew($corner) {
