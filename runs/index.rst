@@ -327,3 +327,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - not run
      - 2,046 hold buffers
      - Flat timing of the second build, section T2 banks halfway along each half
+   * - cluster
+     - 17 (scratch: routing stage, detailed routing and ECO of 253226b on the tree of a7e1478, with the port's views of that run)
+     - ECO stage before its route
+     - -45.3 ps on the global routes after hold repair; -22.7 ps on the extraction before the ECO and +4.3 ps after it
+     - not read
+     - -10.2 ps on the extraction before the ECO (FF)
+     - 0
+     - 0 router markers after detailed routing
+     - trunk gap 62.0 ps at the routing stage (3 delay buffers) and -8.6 ps at the ECO (none); 2,131 hold buffers on global routes; ECO 42 cells and 86 nets
+     - make signoff from a clean checkout, section Tenth start
