@@ -254,7 +254,7 @@ Views
    * - LEF
      - The top LEF is written by ``write_abstract_lef -bloat_occupied_layers`` on the final database, with VDD, VDDS and VSS on M9 (``flow/lib/handoff_views.tcl``). The port LEF (211.68 x 98.28 um, VDD and VSS on M6) is written once from its floorplan, with obstructions over the whole outline on all routing layers. It therefore stays valid while the port is still being routed (``flow/lib/block_lef.tcl``).
    * - Liberty
-     - ``write_timing_model`` on the final database with its SPEF, one corner per session (slow, typical and fast for the port), which keeps a separate clock-to-output for each corner. The SDC (``constraints/cluster_abstract.sdc``, ``constraints/port_abstract.sdc``) sets no input drivers, because the tool adds the driver delay to each arc and the reader would then see hold too optimistically. It leaves the test controls unconstrained, and one model serves all modes. The tool writes one clock-to-output arc for each output, from its latest path, so each corner also has an early library of the same cell for min analysis (``rtx_cluster_CORNER_early.lib``, ``rtx_port_CORNER_early.lib``; ``flow/lib/early_model.tcl``). It is the model with each clock-to-output table less the gap between the latest and the earliest arrival at that output, edge by edge, read without derates at the SDC's load; the slope over load is the latest path's. Read both, the model with ``read_liberty -max`` and the early library with ``read_liberty -min``. Two arcs of one kind between the same pins in one file would not do, since OpenSTA times both min and max on the first. The top's model is written with the port's early views read for min analysis.
+     - ``write_timing_model`` on the final database with its SPEF, one corner per session (slow, typical and fast for the port), which keeps a separate clock-to-output for each corner. The SDC (``constraints/cluster_abstract.sdc``, ``constraints/port_abstract.sdc``) sets no input drivers, because the tool adds the driver delay to each arc and the reader would then see hold too optimistically. It leaves the test controls unconstrained, and one model serves all modes. The tool writes one clock-to-output arc for each output, from its latest path, so each corner also has an early library of the same cell for min analysis (``rtx_cluster_CORNER_early.lib``, ``rtx_port_CORNER_early.lib``; ``flow/lib/early_model.tcl``). It is the model with each clock-to-output table less the gap between the latest and the earliest arrival at that output, edge by edge, read without derates at the SDC's load; the slope over load is the latest path's. Read both, the model with ``read_liberty -max`` and the early library with ``read_liberty -min``. Two arcs of one kind between the same pins in one file would not do, since OpenSTA times both min and max on the first. The port's views, which the top is signed off with, take the slew that the routed top gives the port's clock pins at each corner, and carry each setup and hold check of a data input as a table over the pin's transition (0, 50, 100, 200 and 320 ps) with the port's own derates added to it (``flow/lib/abstract.tcl``, ``flow/lib/check_tables.py``). The top's model is nominal, as ``write_timing_model`` writes it, so that the chip applies its own derates to it: it is written on the port's nominal views (the same tables without the derates, with their early views for min analysis) and at a clock slew of 16, 12 and 10 ps on ``core_clk`` and 22, 15 and 11 ps on ``ring_clk`` at SS, TT and FF. Those slews lie between an ideal edge and the slew that the mode SDCs' input driver (BUFx4) gives the clock pins, where ``make check-timing-model`` read the model's inputs and outputs nearest the flat layout; the model's arcs do not change with the clock pin's slew.
    * - netlist
      - ``write_verilog`` of the final database, with and without supply pins.
    * - SPEF

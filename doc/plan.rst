@@ -340,7 +340,7 @@ Every flop but the reset synchronizers is a scan flop (ASAP7 ``SDFH``, which has
      - 0 to 7 through ports 0 to 7 in turn, 8 to 10 on ``core_clk``, 11 on ``ring_clk``
      - about 8,730 on chains 0 to 6, about 1,070 on chain 7, 548 or 549 on chains 8 to 10, 204 on chain 11
 
-Each clock's flops are ordered along horizontal bands of alternating direction and the order is cut into its chains. The port's eight scan pins limit it to seven core chains, so they hold about 1,090 flops rather than 1,000. The top is 827 um tall, so each of its own chains runs out over every second flop and returns over the others, which brings both ends beside its scan pins at mid-height. Chains 0 to 7 run through the ports from port 0 to port 7, so their ``scan_in`` pins stand at the north end of the west edge, beside port 0, and their ``scan_out`` pins at the south end, beside port 7's scan clamps (from 1f60f4b). The top's own chains leave through an AND with ``test_mode``, and chains 0 to 7 pass the scan clamp of port 7, so ``scan_out`` is 0 outside test.
+Each clock's flops are ordered along horizontal bands of alternating direction and the order is cut into its chains. The port's eight scan pins limit it to seven core chains, so they hold about 1,090 flops rather than 1,000. The top is 827 um tall, so each of its own chains runs out over every second flop and returns over the others, which brings both ends beside its scan pins at mid-height. Chains 0 to 7 run through the ports from port 0 to port 7, so their ``scan_in`` pins stand at the north end of the west edge, beside port 0, and their ``scan_out`` pins at the south end, beside port 7's scan clamps (from 1f60f4b). The top's own chains leave through an AND with ``test_mode``, and chains 0 to 7 pass the scan clamp of port 7, so ``scan_out`` is 0 outside test. The port buffer of each of the top's own chains stands beside its ``scan_out`` pin (from c7780ab), because a looped chain's ends lie up to 128 um from the pins, and at the chain's end the buffer of chain 11 drove 29.6 fF to 340.4 ps of slew at SS (top of a7e1478).
 
 Clock trees
 -----------
@@ -495,7 +495,7 @@ Both levels repair on their extracted routes after detailed routing and route ag
 
 At the top the stage first brings the clock back into balance on the routed views, which the tree stage could not read (``flow/cluster/eco.tcl``).
 
-- The port pins are balanced against the registers again with the insertion of the views that the stage reads, first by the routing stage on the routed views before global routing (``flow/cluster/route.tcl``), so that detailed routing routes the delay buffers, and again by the ECO on the final views (``flow/cluster/trunk.tcl`` serves both). On the top of a19dc12 the ECO found the port pins 55.8 ps from their place and put 2 delay buffers at the trunk's root; their routed wires moved the ports' clock pins by 12.8 ps after its hold repair. When the ECO still adds trunk buffers, it repairs hold once more with 15 ps. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early).
+- The port pins are balanced against the registers again with the insertion of the views that the stage reads, first by the routing stage on the routed views before global routing (``flow/cluster/route.tcl``), so that detailed routing routes the delay buffers, and again by the ECO on the final views (``flow/cluster/trunk.tcl`` serves both). On the top of a19dc12 the ECO found the port pins 55.8 ps from their place and put 2 delay buffers at the trunk's root; their routed wires moved the ports' clock pins by 12.8 ps after its hold repair. When the ECO still adds trunk buffers, it repairs hold once more with 15 ps. The gap, divided by the delay of one buffer of the tree stage's delay chain on the present routes, gives the number of BUFx12 delay buffers that go in at the root of the trunk (registers late) or of the register tree (registers early). The routing stage reads the gap on the platform's clock estimate and counts it 38 ps larger, the shift from estimate to extraction that the top of a7e1478 measured with the T2 banks (the tops without the banks had read it 12 to 17 ps smaller on the extraction); on that run's tree the stage then put 3 buffers ahead of the trunk and the ECO read -8.6 ps and added none (runs record make signoff from a clean checkout, section Tenth start).
 - Each strip branch is tapped again on the extraction, against the registers' mean. A branch less than one stage of its chain from the mean keeps its chain. An early branch gets more delay buffers, spread along the branch from its spine buffer toward the strip so that the legalizer never stacks them on one site. A late branch loses as many buffers as its error spans stages of its own chain on the routes, rounded to the nearest stage, and one whose chain is empty and is still late is reported. The stage is measured on the chain itself, because on the third build branches 2 and 3 were 201 and 249 ps late with 15 and 17 buffers, while one stage of the trunk's delay chain read 24.4 ps.
 - The branches' arrivals are read before the trunk's delay buffers go in, and those buffers count at the stage delay of the tree's chain for every branch below them. Read after them, each new buffer's net has no extracted wire, and on the third build the branches tapped from the trunk came out 22 ps later after the ECO's routing than the stage had counted (two trunk buffers); truncating the change to whole stages left branch 3 another stage late.
 
