@@ -210,8 +210,18 @@ proc balance_strips {register_arrival strip_arrivals stage} {
     } elseif {$change < 0} {
       set removed 0
       while {$removed < -$change && [llength $chain]} {
-        set last [lindex $chain end]
-        set chain [lrange $chain 0 end-1]
+        # On the routed top the buffer beside the spine buffer goes, so that
+        # its loads move to a net of the branch's own. The one at the tap
+        # moved them to the trunk's net: on the tree of a7e1478 the ECO route
+        # then held 3 rect-only markers on M4 of clkbuf_trunk_0_1_net, where
+        # the new wire met the trunk's held one, round after round.
+        if {$stage eq "eco" && [llength $chain] > 1} {
+          set last [lindex $chain 0]
+          set chain [lrange $chain 1 end]
+        } else {
+          set last [lindex $chain end]
+          set chain [lrange $chain 0 end-1]
+        }
         set input_net [[$last findITerm A] getNet]
         set output_net [[$last findITerm Y] getNet]
         set loads {}
