@@ -46,6 +46,10 @@ set switched_ports {4 5 6 7}
 # hold by 3.8 ps at TT (scan_in[10] to north_data[195]_reg/SI) where its ECO,
 # at SS and FF only, saw none.
 set eco_corners {slow typical fast}
+# Its hold repair keeps 2 ps: on the tree of a7e1478 with the routing stage of
+# 253226b the ECO left u_port4/ack_selective[13] at +0.03 ps behind a new
+# hold buffer, and once routed it read -0.1 ps at FF (scratch finish).
+set eco_hold_margin 2
 
 # PINS
 set west_pins {west_* ring_in_* ring_out_* scan_* test_mode}

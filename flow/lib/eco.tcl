@@ -129,8 +129,10 @@ read_extraction
 if {![info exists eco_slew_repair] || $eco_slew_repair} {
   repair_design -slew_margin 0 -cap_margin 10
 }
+# A level may keep a hold margin of its own (eco_hold_margin, ps).
+if {![info exists eco_hold_margin]} { set eco_hold_margin 0 }
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while the
