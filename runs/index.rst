@@ -328,12 +328,12 @@ Each row is one run of the flow that decided something. The records beside this 
      - 2,046 hold buffers
      - Flat timing of the second build, section T2 banks halfway along each half
    * - cluster
-     - 17 (scratch: routing stage, detailed routing and ECO of 253226b on the tree of a7e1478, with the port's views of that run)
-     - ECO stage before its route
-     - -45.3 ps on the global routes after hold repair; -22.7 ps on the extraction before the ECO and +4.3 ps after it
-     - not read
-     - -10.2 ps on the extraction before the ECO (FF)
+     - 17 (scratch: routing stage, detailed routing, ECO, ECO route and finish of 253226b and 0cb40eb on the tree of a7e1478, with the port's views of that run)
+     - final reports
+     - -45.3 ps on the global routes after hold repair; -22.7 ps on the extraction before the ECO; +4.9 ps in the final report
+     - 0 in the final report
+     - -10.2 ps on the extraction before the ECO; -0.1 ps in the final report (FF)
      - 0
-     - 0 router markers after detailed routing
-     - trunk gap 62.0 ps at the routing stage (3 delay buffers) and -8.6 ps at the ECO (none); 2,131 hold buffers on global routes; ECO 42 cells and 86 nets
+     - 0 router markers after detailed routing; ECO route of 0cb40eb clean in its second round (the ECO route of 253226b held 3 markers on the trunk's net)
+     - trunk gap 62.0 ps at the routing stage (3 delay buffers) and -8.6 ps at the ECO (none); 2,131 hold buffers on global routes; ECO 47 cells and 96 nets
      - make signoff from a clean checkout, section Tenth start
