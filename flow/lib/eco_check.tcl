@@ -77,8 +77,12 @@ dict for {tile -} $tiles {
     # Only a marker on a routed net belongs to the ECO. The checker alone also
     # marks pairs of unchanged nets (496 of 593 markers on one port), while
     # each of sign-off's 86 routing markers there named a rerouted net.
+    # The sources are split as words, not read as a Tcl list, which would
+    # take the backslashes out of an escaped name: a corner-spacing marker
+    # between u_payload.ram_wdata\[124\], routed, and a held net was
+    # dropped so on the port of 44ee3ef, and sign-off's routing check found it.
     set nets {}
-    foreach source [string trim $sources] {
+    foreach source [regexp -all -inline {\S+} $sources] {
       lassign [split $source :] kind name
       if {$kind eq "iterm"} {
         set term [$block findITerm $name]

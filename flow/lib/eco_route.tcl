@@ -18,7 +18,9 @@ if {$touched == 0} {
   exit
 }
 
-set rounds 6
+# Eight rounds: the top of 8b87bb0 routed its ECO's 693 nets clean in the
+# sixth, and the check now also keeps markers on nets with escaped names.
+set rounds 8
 file delete -force $out/5_eco_released.txt $out/5_eco_blockages.txt
 set ::env(BLOCKAGES) $out/5_eco_blockages.txt
 set ::env(ECO_LAST_ROUND) $rounds
