@@ -276,7 +276,7 @@ Estimates
 Open items
 ----------
 
-The block is not signed off. Each open item stands in ``signoff/pending`` with its figure and cause, and the clean-checkout runs of ``make signoff`` are recorded in runs record make signoff from a clean checkout. The port passed sign-off in the clean run of e79cde1 and failed it in the runs of 6ee0ad9 (port-register skew) and a7e1478 (``scan_out[3]`` by 3.4 ps). No top has passed: the run of e79cde1 failed the top on DRC at the power grid's via pads, on hold at FF and on the missing record; the top of 6ee0ad9 did not reach a final database; the top of a7e1478 passed DRC on the new grid and failed on slack, on one output slew and on levels.
+The block is not signed off. Each open item stands in ``signoff/pending`` with its figure and cause, and the clean-checkout runs of ``make signoff`` are recorded in runs record make signoff from a clean checkout. The port passed sign-off in the clean run of e79cde1; in the run of 8b87bb0 every check of the port passed and the verdict failed on a pending row left in the list, and in the run of 44ee3ef the port failed on one routing marker that the ECO route's check had dropped. No top has passed: the top of a7e1478, the last that sign-off judged, passed DRC on the new grid and failed on slack, on one output slew and on levels; the top of 8b87bb0 finished with hold -0.6 ps at FF at one input path in the flow's final reports.
 
 .. list-table::
    :header-rows: 1
@@ -285,20 +285,16 @@ The block is not signed off. Each open item stands in ``signoff/pending`` with i
      - state
    * - ``make_signoff_clean``
      - ``make signoff`` has not passed from a clean checkout.
-   * - ``port:slack``
-     - -3.4 ps at ``scan_out[3]`` in the run of a7e1478; the port's scan_out budget now leaves the top's path 130 ps instead of 265 ps.
    * - ``cluster:slack``
-     - setup -8.9 ps at SS (``u_port0/in_credit`` into ``credit_return[0]_reg``) and hold -11.7 ps at FF (port 6's acknowledgment inputs) in the run of a7e1478.
-   * - ``cluster:electrical``
-     - slew 340.4 ps at ``scan_out[11]`` against 320 ps in the run of a7e1478.
-   * - ``cluster:levels``
-     - the top's levels check fails while the port's run fails.
+     - hold -0.6 ps at FF at ``scan_in[10]`` into ``north_data[49]_reg/SI`` in the final reports of the top of 8b87bb0; setup +7.9 ps at SS.
+   * - ``port:routing``
+     - one corner-spacing marker on M2 at ``u_payload.ram_wdata[124]`` in the port of 44ee3ef; the ECO route's check keeps such markers from 340db2f.
    * - ``flat_timing``
-     - setup -6.5 ps at SS and hold -11.1 ps at FF on the finals of a7e1478, within 2.4 ps of the top's sign-off on the port's table views.
+     - setup -6.5 ps at SS and hold -11.1 ps at FF on the finals of a7e1478, within 2.4 ps of the top's sign-off on the port's table views; a scratch top of the later flow passed (+1.3 and +2.5 ps).
    * - ``handoff_timing_model``
-     - the top's model failed at SS at 2,329 boundary ports on an earlier build; not run on a later one.
+     - the top's model, written on the port's nominal views and at the clock slews of the Liberty row above, passed the check on the databases of a7e1478 (within 8.5 ps at SS and 7.4 ps at FF); no clean run has reached the check since.
    * - ``port_utilization``
-     - 57.7% of the port's core against the plan's 54%, after three attempts (runs record Port hold buffers).
+     - 58.2% of the port's core in the run of 8b87bb0 against the plan's 54%, after three attempts (runs record Port hold buffers).
    * - ``cluster_mutants``
      - the top's draw of mutants is not run in CI; it passed in the top's sign-off step of the run of e79cde1.
 
