@@ -276,7 +276,7 @@ Estimates
 Open items
 ----------
 
-The block is not signed off. Each open item stands in ``signoff/pending`` with its figure and cause, and the clean-checkout runs of ``make signoff`` are recorded in runs record make signoff from a clean checkout. The port passed sign-off in the clean run of e79cde1; in the run of 8b87bb0 every check of the port passed and the verdict failed on a pending row left in the list, and in the run of 44ee3ef the port failed on one routing marker that the ECO route's check had dropped. No top has passed: the top of a7e1478, the last that sign-off judged, passed DRC on the new grid and failed on slack, on one output slew and on levels; the top of 8b87bb0 finished with hold -0.6 ps at FF at one input path in the flow's final reports.
+The block is not signed off. Each open item stands in ``signoff/pending`` with its figure and cause, and the clean-checkout runs of ``make signoff`` are recorded in runs record make signoff from a clean checkout. The port passed sign-off in the clean run of e79cde1; in the run of 8b87bb0 every check of the port passed and the verdict failed on a pending row left in the list, in the run of 44ee3ef the port failed on one routing marker that the ECO route's check had dropped, and in the run of 340db2f the port's ECO could not bring its port-register skew within the limit. No top has passed: the top of a7e1478, the last that sign-off judged, passed DRC on the new grid and failed on slack, on one output slew and on levels; the top of 8b87bb0 finished with hold -0.6 ps at FF at one input path in the flow's final reports.
 
 .. list-table::
    :header-rows: 1
