@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# HOLD MARGIN AT THE INPUTS
+# HOLD MARGIN AT THE EAST INPUTS
 # The input delays count from the register nearest the registers' mean
 # arrival, chosen when the SDC is read, and that choice moves between these
 # global routes and the extraction. The top of e79cde1 met hold at the ports'
@@ -56,12 +56,5 @@ foreach inst [$block getInsts] {
 # and the ECO of 6ee0ad9 put 45 hold buffers there, whose 94 nets its ECO
 # route could not close. This stage gives those inputs 30 ps of hold margin
 # of their own; the ECO and sign-off read the SDC as written.
-# The other inputs on core_clk move with the same choice: on the top of
-# 8b87bb0, whose routing stage met hold within its margin but for one shift
-# path, the ECO read -27.4 ps at FF at the SE pins behind scan_en and put in
-# 343 hold buffers, and its final report read -0.6 ps at scan_in[10]. So they
-# take the same margin here.
-set core_in_names {port*_credit port*_ack_valid port*_ack_group[*] port*_ack_cumulative[*] port*_ack_selective[*]
-  west_valid west_header[*] west_data[*] scan_en test_mode}
-foreach chain {0 1 2 3 4 5 6 8 9 10} { lappend core_in_names "scan_in\[$chain\]" }
-set_input_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports $core_in_names]
+set east_in [get_ports {port*_credit port*_ack_valid port*_ack_group[*] port*_ack_cumulative[*] port*_ack_selective[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -30 $east_in
