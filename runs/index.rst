@@ -337,3 +337,13 @@ Each row is one run of the flow that decided something. The records beside this 
      - 0 router markers after detailed routing; ECO route of 0cb40eb clean in its second round (the ECO route of 253226b held 3 markers on the trunk's net)
      - trunk gap 62.0 ps at the routing stage (3 delay buffers) and -8.6 ps at the ECO (none); 2,131 hold buffers on global routes; ECO 47 cells and 96 nets
      - make signoff from a clean checkout, section Tenth start
+   * - cluster
+     - 18 (scratch: routing stage and detailed routing of 340db2f on the tree of the tenth clean run, with 30 ps of hold margin on every core_clk input; not kept)
+     - detailed routing, stubborn-tile iterations
+     - -88.2 ps on the global routes after repair
+     - not read
+     - -11.5 ps against the 30 ps input margin on the global routes
+     - 0
+     - 6 router markers through the stubborn-tile iterations when recorded
+     - 3,218 hold buffers (1,637 without the margin)
+     - make signoff from a clean checkout, section Twelfth start
