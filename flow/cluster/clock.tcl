@@ -405,7 +405,8 @@ save_stage 4_1_cts
 # buffers, 1,250 of them on the acknowledgment paths into the ports.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, whose choices differ from run to run (see the port's
+# clock stage).
 check_legal
 global_connect
 estimate_parasitics -placement

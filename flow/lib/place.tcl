@@ -27,7 +27,8 @@ estimate_parasitics -placement
 # DETAILED PLACEMENT
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, whose choices differ from run to run (see the port's
+# clock stage).
 check_legal
 
 # SUPPLIES

@@ -129,7 +129,10 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40
 set_dont_use $dont_use_cells
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: on the same placement of the port (tenth clean run,
+# 8b87bb0) two runs of this stage mirrored 17,393 and 17,392 cells, three
+# delay buffers took other orientations, and the runs diverged from there; in
+# two runs without it the database came out byte for byte the same.
 check_legal
 global_connect
 estimate_parasitics -placement
