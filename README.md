@@ -15,7 +15,7 @@ The design is not signed off. In the clean run of `make signoff` at e79cde1 the 
 Where the build stands, each point with its record in `runs/`:
 
 - Twelve clean-checkout runs of `make signoff` have been started (runs record make signoff from a clean checkout). The seventh, at e79cde1, is the only one that signed off the port (130 minutes) and finished the top (156 minutes); its top failed sign-off on DRC, hold at FF and the missing record. The eighth, at 6ee0ad9, failed the port on port-register skew (52.8 ps at SS) and the top's ECO route (94 nets). The ninth, at a7e1478, failed the port on `scan_out[3]` by 3.4 ps and its top's sign-off on slack (setup -8.9 ps at SS, hold -11.7 ps at FF), one output slew and levels, with DRC clean on the new power grid and IR 1.80%. The tenth, at 8b87bb0, passed every check of the port and failed it on a stale pending row; its top's ECO read the ports' clock pins 7.2 ps from their place (64.7 ps in the ninth), routed 693 nets clean in its sixth round and finished with hold -0.6 ps at FF at `scan_in[10]`. The eleventh, at 44ee3ef, failed the port on one routing marker. The twelfth, at 340db2f, stopped in the port's ECO on port-register skew.
-- Changes of the tenth to twelfth runs: the routing stage counts the trunk's gap 38 ps larger, the shift from the platform's estimate to the extraction that the ninth run measured with the T2 banks, so the trunk's delay buffers go in before global routing (c7780ab); a late strip branch loses the buffer beside its spine buffer, so no ECO change moves loads onto the trunk's net (0cb40eb); the top's ECO keeps 2 ps of hold margin (8b87bb0); the ECO route's check keeps markers on nets with escaped names and the ECO route has eight rounds (340db2f). A scratch top of the ninth run's tree with the first three read setup +4.9 ps at SS and hold +1.9 ps at FF in its final reports and passed flat timing (+1.3 and +2.5 ps). The top's hand-off model is written on the port's nominal views and at a clock slew between an ideal edge and the input driver's, and `make check-timing-model` then passed on the ninth run's databases (3,060 ports within 8.5 ps at SS).
+- Changes of the tenth to twelfth runs: the routing stage counts the trunk's gap 38 ps larger, the shift from the platform's estimate to the extraction that the ninth run measured with the T2 banks, so the trunk's delay buffers go in before global routing (c7780ab); a late strip branch loses the buffer beside its spine buffer, so no ECO change moves loads onto the trunk's net (0cb40eb); the top's ECO keeps 2 ps of hold margin (8b87bb0); the ECO route's check keeps markers on nets with escaped names and the ECO route has eight rounds (340db2f); the flow no longer calls optimize_mirroring, whose choices differed from run to run and made three runs of one flow give three different ports (a43f849). A scratch top of the ninth run's tree with the first three read setup +4.9 ps at SS and hold +1.9 ps at FF in its final reports and passed flat timing (+1.3 and +2.5 ps). The top's hand-off model is written on the port's nominal views and at a clock slew between an ideal edge and the input driver's, and `make check-timing-model` then passed on the ninth run's databases (3,060 ports within 8.5 ps at SS).
 - Flat timing on the finals of e79cde1 read setup -90.7 ps at SS at 238 ingress endpoints of ports 0, 1 and 7 and hold -26.0 ps at FF at port 6's acknowledgment inputs, where the top on the port's views read +9.1 and -16.7 ps. The views gave each check one value at an ideal edge and without the port's own derates. From 27c664c they give tables over the input transition with those derates. In the run of a7e1478 flat timing read -6.5 ps at SS and -11.1 ps at FF, within 2.4 ps of the top's sign-off on those views (runs record Flat timing of the second build; make signoff from a clean checkout, section Ninth start).
 - With those views the top needs its T2 registers halfway to the far ports, as the plan has them: from a7e1478 each half's bank is held to a band of the spine there, and the top's tree stage then reads setup +4.1 ps where it read -209.8 ps without the bands. The pins of chains 0 to 7 stand beside port 0 and port 7 (1f60f4b), the port's ECO keeps its port registers within the skew limit by SLVT swaps (1f60f4b, 39.2 ps in the ninth run), and the port's scan_out budget leaves the top's path 130 ps (b074fd1).
 - The top's power grid keeps its via pads on M6 and M7 under 640 nm from 6ee0ad9, and the ninth run's top passed sign-off's DRC with 0 violations and read 1.80% of IR drop.
