@@ -339,11 +339,11 @@ Each row is one run of the flow that decided something. The records beside this 
      - make signoff from a clean checkout, section Tenth start
    * - cluster
      - 18 (scratch: routing stage and detailed routing of 340db2f on the tree of the tenth clean run, with 30 ps of hold margin on every core_clk input; not kept)
-     - detailed routing, stubborn-tile iterations
-     - -88.2 ps on the global routes after repair
+     - ECO stage before its route
+     - -88.2 ps on the global routes after repair; -57.3 ps on the extraction before the ECO
      - not read
-     - -11.5 ps against the 30 ps input margin on the global routes
+     - -11.5 ps against the 30 ps input margin on the global routes; -30.3 ps on the extraction (FF)
      - 0
-     - 6 router markers through the stubborn-tile iterations when recorded
-     - 3,218 hold buffers (1,637 without the margin)
+     - 0 router markers after long stubborn-tile iterations
+     - 3,218 hold buffers (1,637 without the margin); ECO 363 Vt swaps, 338 hold buffers, 341 cells and 636 nets (345 and 693 without)
      - make signoff from a clean checkout, section Twelfth start
