@@ -90,6 +90,62 @@ foreach net [$block getNets] {
 }
 utl::info FLW 68 "eco: $slew_swaps drivers swapped in Vt for slew"
 
+# SETUP BY VT ON THE FAILING PATHS
+# Each cell that the resizer sizes or clones takes the wires off its nets,
+# which then route against held wires: on the port of 67dec57 four resized
+# cells and two clones took 13 nets off, up to 139 um long, and their route
+# left markers after eight rounds. So what the swaps above left is first taken
+# by Vt alone, with swapMaster, which keeps pins and wires. Each cell with an
+# output on a path that misses setup goes one Vt faster where the level reads
+# that Vt, except clock gates and cells with a pin under the hold floor below,
+# since a faster cell takes hold slack from every path through it, and cells
+# that drive a clock net: a clock buffer's output reads the setup slack of the
+# clock gates' enables behind it, and its Vt is the skew's (above). Up to
+# eight passes, each on the cells that still miss.
+set vt_hold_floor 8.0
+set path_swaps 0
+proc pin_slack {pin property} {
+  set value [get_property $pin $property]
+  if {$value eq "" || $value eq "INF" || $value > 1e6} { return 1e9 }
+  return $value
+}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  if {[sta::worst_slack -max] >= 0} break
+  set chosen {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} continue
+    set failing 0
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      if {[pin_slack $pin slack_max] < 0} { set failing 1 }
+    }
+    if {!$failing} continue
+    set faster ${base}[dict get {R L L SL} $vt]
+    if {[llength [get_lib_cells -quiet */$faster]] == 0} continue
+    set hold_slack 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      set hold_slack [expr {min($hold_slack, [pin_slack $pin slack_min])}]
+    }
+    if {$hold_slack < $vt_hold_floor} continue
+    lappend chosen [list $inst $faster]
+  }
+  if {![llength $chosen]} break
+  foreach swap $chosen {
+    lassign $swap inst faster
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+  }
+  incr path_swaps [llength $chosen]
+  utl::info FLW 78 "eco: Vt pass $pass: [llength $chosen] cells on failing setup paths one Vt faster, setup [format %.1f [sta::worst_slack -max]] ps"
+}
+utl::info FLW 79 "eco: $path_swaps cells swapped in Vt on failing setup paths"
+
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
