@@ -359,11 +359,31 @@ Each row is one run of the flow that decided something. The records beside this 
      - make signoff from a clean checkout, section Fourteenth start
    * - port
      - 17 (scratch: the ECO of run 16 without gate cloning)
-     - ECO route, running at this record
+     - ECO route, stopped by the end of the thirteenth session in its round 4
      - +2.9 ps after the repair
      - 0 after the repair
      - not read
      - 0
-     - 3 markers after rounds 1 and 2 of the ECO route, the same spot as run 16
+     - 3 markers after rounds 1 and 2 of the ECO route, the same spot as run 16, and 3 in the check of round 3
      - 5 resized cells, 2 changed in footprint, 8 nets
      - make signoff from a clean checkout, section Fourteenth start
+   * - port
+     - 18 (the fourteenth clean run resumed at ef356ce from its ECO)
+     - sign-off step: SIGNOFF FAIL port on port-register skew at FF alone
+     - -8.1 ps after the Vt list and skew swaps, +4.4 ps after 20 Vt swaps on the failing paths; sign-off +4.4 ps at SS
+     - 0
+     - +3.2 ps in the ECO, +0.6 ps in the hold pass; sign-off +2.0 ps at FF
+     - 0
+     - 0 router violations, DRC 0, nothing for the ECO to route
+     - 6,875.2 um2 placed, 58.0%; port-register skew 36.7 / 40.6 / 46.9 ps at SS / TT / FF against 42.7 ps
+     - make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce
+   * - cluster
+     - 19 (the fourteenth clean run resumed at ef356ce, on the port of run 18)
+     - sign-off step: SIGNOFF FAIL cluster
+     - -49.6 ps on the global routes after legalization; -41.0 ps on the extraction before the ECO, -13.3 ps after it; -22.3 ps in the hold pass; sign-off -15.9 ps at SS
+     - -252.8 ps at sign-off (50 endpoints)
+     - -18.6 ps on the extraction before the ECO, +1.1 ps at FF at sign-off
+     - 0
+     - ECO route of 864 nets clean in round 5, hold pass route of 17 nets clean in round 1; routing and LVS pass at sign-off
+     - 399 hold buffers in the ECO; slew 402.3 and 397.5 ps at two repair buffers that the routing stage's legalization moved out of the spine
+     - make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce

@@ -10,9 +10,9 @@ The specification is the plan (Datolite-RTX plan, in `doc/`: structure, pipeline
 
 ## Status
 
-The design is not signed off, and no layout of the current RTL exists. From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). Every layout and sign-off figure below comes from the RTL before that change. Two clean runs of `make signoff` have been started on the new RTL. The thirteenth, at 7c65121, was stopped by the end of its session in the port's detailed routing. The fourteenth, at 5c0588a, stopped in the port's ECO on a resizer error (RSZ-0074 in its rebuffering), was resumed in its folder at 67dec57, where the ECO repairs setup without rebuffering, and then failed in the port's ECO route with 2 markers after its eighth round. The top's routing and detailed routing of that run ended clean, but its ECO needs the finished port, so neither level reached sign-off (runs record make signoff from a clean checkout, sections Thirteenth and Fourteenth start). The hold pass after the ECO (`make hold-LEVEL`) has run only on a scratch copy of an unrouted database. The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). The fourteenth clean run of `make signoff` laid out both levels of that RTL to their finals: started at 5c0588a, it stopped in the port's ECO on RSZ-0074, failed in the port's ECO route after its resume at 67dec57, and was resumed again in its folder at ef356ce, where the ECO takes the setup that its Vt lists leave by Vt swaps on the failing paths before any resizing. The port's ECO then met setup with 20 Vt swaps (-8.1 to +4.4 ps at SS) and had nothing to route, the hold pass passed it on (its first run on a routed database), and the port's sign-off step gave SIGNOFF FAIL port on one item: port-register skew at FF, 46.9 ps against 42.7 ps, where a long clock wire on M3 holds three registers late and the ECO's skew swaps read only the slow corner. Every other check of the port passed: setup +4.4 ps and hold +2.0 ps at their worst corners, DRC, LVS and routing clean, IR 0.25%, 58.0% utilization, mutants 28 of 30 and 18 of 20. The top's ECO put in 399 hold buffers and left setup at -13.3 ps, its ECO route routed its 864 nets clean in the fifth round (77 minutes), and its sign-off step gave SIGNOFF FAIL cluster on setup at SS (-15.9 ps at 50 endpoints, from port 2's core-reset synchronizer into the spine's `north_data` registers), on slew at the inputs of two repair buffers (402.3 and 397.5 ps against 320 ps) that the routing stage's legalization had moved some 65 um out of the spine, and on its levels check, which reads the port's FAIL. So the sign-off figures in the table below still come from the RTL before 76691e1, except where a row names the fourteenth run (runs record make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce). The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
 
-On the new RTL the function checks pass. `.ci/run` in a clean clone (HOME=/nonexistent) passed 14 of 14 at 0435e78. The port's draw of mutants at c8c18e1 caught 28 of 30 and 18 of 20 (`signoff run signoff/port.toml -j 2 --only mutants`) and the top's at 67dec57 27 of 30 and 19 of 20 (its sign-off step in the fourteenth run, where design, bench, coverage and mutants passed), after new bench checks for the survivors (runs record Mutants, section Survivors answered at c8c18e1).
+On the new RTL the function checks pass. `.ci/run` in a clean clone (HOME=/nonexistent) passed 14 of 14 at ef356ce. The port's draw of mutants at c8c18e1 caught 28 of 30 and 18 of 20 (`signoff run signoff/port.toml -j 2 --only mutants`) and the top's at 67dec57 27 of 30 and 19 of 20 (its sign-off step in the fourteenth run, where design, bench, coverage and mutants passed), after new bench checks for the survivors (runs record Mutants, section Survivors answered at c8c18e1).
 
 Where the build stands, each point with its record in `runs/`:
 
@@ -36,11 +36,13 @@ The table gives the port's figures from its sign-off step in the run of e79cde1,
 | port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | skew 41.5 ps; clock-pin slew 58.1 ps | same run |
 | port slew | 320 ps | electrical check passed | same run |
 | port routing, DRC, LVS, static IR drop | clean; 0.4% | routing, DRC and LVS pass; IR 0.37% (SRAM views typical only: estimate) | same run |
+| port on the RTL of 76691e1: setup, hold, skew, slew, layout | as above | setup +4.4 ps at SS, hold +2.0 ps at FF; port-register skew 36.7 / 40.6 / 46.9 ps at SS / TT / FF (fails at FF); clock-pin slew 33.6 ps; routing, DRC and LVS pass; IR 0.25%; 46,245 cells, 58.0% | the port's sign-off step of the fourteenth clean run resumed at ef356ce (`make signoff THREADS=8 SIGNOFF_RECORD=--record`; `signoff run signoff/port.toml -j 6 --out build/signoff/port --record`): SIGNOFF FAIL port on clocks alone |
 | top setup slack, extracted, port views | no negative slack | passes in every mode and corner (SS +9.1 ps) | the top's sign-off step of `make signoff` at e79cde1 (`signoff run signoff/cluster.toml -j 11 --out build/signoff/cluster`): SIGNOFF FAIL cluster |
 | top hold slack, extracted, port views | no negative slack | SS +6.3 ps; FF -16.7 ps at 45 endpoints (the ports' acknowledgment inputs); TT -3.8 ps at 1 | same run |
 | top port register skew and clock-pin slew | 42.7 ps; 60 ps at TT | pass; clock-pin slew 52.2 ps | same run |
 | top static IR drop at peak | 2.0% | 1.74% on the worst rail (estimate: the ports' load from typical-only SRAM views); 1.80% on that top with the via stacks of 6ee0ad9 (scratch grid, `signoff run signoff/cluster.toml --only ir`) | same run |
 | IR drop of both levels at 1.25 times the load | 3% | VDD 2.24%, VDDS 2.64%, VSS 2.08% (estimate) | `scripts/ir_total.py` on the two sign-off reports of the run of e79cde1 (`scripts/integration_tables.sh` at b60cbe2, integration notes) |
+| top on the RTL of 76691e1: setup, hold, slew, layout | as above | setup -15.9 ps at SS (50 endpoints), hold +1.1 ps at FF; slew 402.3 ps at two repair buffers' inputs; clocks, routing, LVS and DRC pass; IR 1.82%; 78.3% utilization | the top's sign-off step of the same run (`signoff run signoff/cluster.toml -j 11 --out build/signoff/cluster`): SIGNOFF FAIL cluster on slack, electrical and levels |
 | top routing, LVS and DRC | no marker; traced; clean | routing, LVS and DRC pass (0 violations on the grid of 6ee0ad9) | the top's sign-off step of `make signoff` at a7e1478 (SIGNOFF FAIL cluster on slack, electrical and levels) |
 | flat timing, both levels | no negative slack | func at SS setup -57.9 ps (ring reset into the ports' core reset synchronizers; south_data into port 7 up to -25.6 ps), hold +9.9 ps; at FF setup +178.7 ps, hold -17.1 ps | `scripts/flat_timing.sh` at 6490765, each level's constraints on its instances, on the final netlists and SPEFs of the top routed at a19dc12 (first ECO) and the port of e6836f3 |
 | port utilization and cells, final | 54% planned | 57.7%, 46,024 placed cells and 6,812.3 um2 (sign-off's figures in the port's step of `make signoff` at e79cde1; 57.8% and 46,163 cells by `make metrics-port` on the port finished at 22a1419); not met (`signoff/pending`, port_utilization) | those runs |
@@ -50,7 +52,7 @@ The table gives the port's figures from its sign-off step in the run of e79cde1,
 | scan shift through every chain | pass | pass on the final netlists of the second build, and the faulty copies fail; not run on the port finished at 36f8157 | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
 | no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists of the second build, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
 | no control output unknown after reset | pass | pass on the RTL and on the final netlists of the second build | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build; not run on a later build) |
-| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; port 28 of 30 and 18 of 20 | the top's sign-off step of the fourteenth clean run at 67dec57 (`signoff run signoff/cluster.toml -j 11`), and `signoff run signoff/port.toml -j 2 --only mutants` at c8c18e1 |
+| mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; port 28 of 30 and 18 of 20 | both sign-off steps of the fourteenth clean run resumed at ef356ce (the same draws at 67dec57 for the top and at c8c18e1 for the port) |
 
 ## Using it
 
