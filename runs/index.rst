@@ -385,5 +385,5 @@ Each row is one run of the flow that decided something. The records beside this 
      - -18.6 ps on the extraction before the ECO, +1.1 ps at FF at sign-off
      - 0
      - ECO route of 864 nets clean in round 5, hold pass route of 17 nets clean in round 1; routing and LVS pass at sign-off
-     - 399 hold buffers in the ECO; slew 402.3 and 397.5 ps at two repair buffers that the routing stage's legalization moved out of the spine
+     - 399 hold buffers in the ECO; slew 402.3 and 397.5 ps at two repair buffers that the routing stage's legalization moved off the hardened ports
      - make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce

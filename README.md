@@ -2,15 +2,13 @@
 
 Datolite-RTX is the selective-repeat retransmission cluster for eight 200G ports of a collective switch, in ASAP7 at 1.171875 GHz. The top `rtx_cluster` takes one valid/ready stream of 256-bit flits with a 32-bit header on its west edge, copies each flit to the ports that its group names, and roots the register ring. Eight copies of the hardened partition `rtx_port` each keep a 256-slot send window with payload and header in SRAM, OR cumulative and selective acknowledgments into an acked bitmap, time flits out on a 64-tick wheel and send retransmits ahead of new flits on a 288-bit credit-based output. Ports 4 to 7 sit on the switched rail VDDS and are clamped in the top.
 
-![finished top of the clean run of e79cde1](runs/cluster_final.png) ![finished port of the same run](runs/port_final.png)
+![finished top of the fourteenth clean run](runs/cluster_final.png) ![finished port of the same run](runs/port_final.png)
 
-The finished top and port of the clean run of e79cde1 (`flow/lib/image.tcl`, cells as boxes: ports and SRAMs blue, flops red, clock gates yellow, logic green, taps grey). The top's logic still crowds the spine at mid-height, beside T1; from a7e1478 each half's T2 bank stands halfway to its far port.
-
-The specification is the plan (Datolite-RTX plan, in `doc/`: structure, pipeline, sizes, floorplan, budgets) with the interface note (Datolite-RTX interface: pins, registers, and the outcome where requests meet). The design review keeps the faults found in the plan and the test that covers each, Replay protocol models the protocol models, the verification note the testbench, and the integration notes what chip integration needs; all are in `doc/`. `runs/` holds the run table and records.
+The finished top and port of the fourteenth clean run, resumed at ef356ce, the first layout of the RTL of 76691e1 (`make image-final-cluster image-final-port` in that run's folder, `flow/lib/image.tcl`; cells as boxes: ports and SRAMs blue, flops red, clock gates yellow, logic green, taps grey). The top's logic crowds its west spine at mid-height; the repair buffers that its routing stage placed over the ports stand in the columns beside them. In the port, the tree's branch buffer `clkbuf_4_1__f_core_clk_regs` stands east of the header SRAM and the high payload SRAM (x 76 to 105 um) and four of its leaves west of them, and the port-register skew at FF comes from that wire.
 
 ## Status
 
-The design is not signed off. From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). The fourteenth clean run of `make signoff` laid out both levels of that RTL to their finals: started at 5c0588a, it stopped in the port's ECO on RSZ-0074, failed in the port's ECO route after its resume at 67dec57, and was resumed again in its folder at ef356ce, where the ECO takes the setup that its Vt lists leave by Vt swaps on the failing paths before any resizing. The port's ECO then met setup with 20 Vt swaps (-8.1 to +4.4 ps at SS) and had nothing to route, the hold pass passed it on (its first run on a routed database), and the port's sign-off step gave SIGNOFF FAIL port on one item: port-register skew at FF, 46.9 ps against 42.7 ps, where a long clock wire on M3 holds three registers late and the ECO's skew swaps read only the slow corner. Every other check of the port passed: setup +4.4 ps and hold +2.0 ps at their worst corners, DRC, LVS and routing clean, IR 0.25%, 58.0% utilization, mutants 28 of 30 and 18 of 20. The top's ECO put in 399 hold buffers and left setup at -13.3 ps, its ECO route routed its 864 nets clean in the fifth round (77 minutes), and its sign-off step gave SIGNOFF FAIL cluster on setup at SS (-15.9 ps at 50 endpoints, from port 2's core-reset synchronizer into the spine's `north_data` registers), on slew at the inputs of two repair buffers (402.3 and 397.5 ps against 320 ps) that the routing stage's legalization had moved some 65 um out of the spine, and on its levels check, which reads the port's FAIL. So the sign-off figures in the table below still come from the RTL before 76691e1, except where a row names the fourteenth run (runs record make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce). The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). The fourteenth clean run of `make signoff` laid out both levels of that RTL to their finals: started at 5c0588a, it stopped in the port's ECO on RSZ-0074, failed in the port's ECO route after its resume at 67dec57, and was resumed again in its folder at ef356ce, where the ECO takes the setup that its Vt lists leave by Vt swaps on the failing paths before any resizing. The port's ECO then met setup with 20 Vt swaps (-8.1 to +4.4 ps at SS) and had nothing to route, the hold pass passed it on (its first run on a routed database), and the port's sign-off step gave SIGNOFF FAIL port on one item: port-register skew at FF, 46.9 ps against 42.7 ps, where a long clock wire on M3 holds three registers late and the ECO's skew swaps read only the slow corner. Every other check of the port passed: setup +4.4 ps and hold +2.0 ps at their worst corners, DRC, LVS and routing clean, IR 0.25%, 58.0% utilization, mutants 28 of 30 and 18 of 20. The top's ECO put in 399 hold buffers and left setup at -13.3 ps, its ECO route routed its 864 nets clean in the fifth round (77 minutes), and its sign-off step gave SIGNOFF FAIL cluster on setup at SS (-15.9 ps at 50 endpoints, from port 2's core-reset synchronizer into the spine's `north_data` registers), on slew at the inputs of two repair buffers (402.3 and 397.5 ps against 320 ps) that the routing stage's repair had placed over the hardened ports and its legalization moved some 65 um to the columns beside them, and on its levels check, which reads the port's FAIL. So the sign-off figures in the table below still come from the RTL before 76691e1, except where a row names the fourteenth run (runs record make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce). The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
 
 On the new RTL the function checks pass. `.ci/run` in a clean clone (HOME=/nonexistent) passed 14 of 14 at ef356ce. The port's draw of mutants at c8c18e1 caught 28 of 30 and 18 of 20 (`signoff run signoff/port.toml -j 2 --only mutants`) and the top's at 67dec57 27 of 30 and 19 of 20 (its sign-off step in the fourteenth run, where design, bench, coverage and mutants passed), after new bench checks for the survivors (runs record Mutants, section Survivors answered at c8c18e1).
 
