@@ -46,10 +46,10 @@ The table gives the port's figures from its sign-off step in the run of e79cde1,
 | port utilization and cells, final | 54% planned | 57.7%, 46,024 placed cells and 6,812.3 um2 (sign-off's figures in the port's step of `make signoff` at e79cde1; 57.8% and 46,163 cells by `make metrics-port` on the port finished at 22a1419); not met (`signoff/pending`, port_utilization) | those runs |
 | top utilization and cells, final | | 78.18%, 16,721 standard cells (die 264.1 x 827.3 um) | `make metrics-cluster` in the same run |
 | SLVT share of cells | at most 28% per level | port 9.15% (`make metrics-port` on the port finished at 22a1419; the finish of 36f8157 adds one SLVT buffer); top: 0% by construction, since the top reads only the LVT and RVT libraries (its setup script); not measured on a later top | those runs |
-| clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away) | `make clamp-check` on the second build's top (not run on a later top) |
+| clamp on every net from VDDS | every net | pass (1,260 outputs, one unbuffered clamp each, at most 3.4 um away; 3.3 um on the fourteenth run's top) | `make clamp-check` on the second build's top and in `make signoff` of the fourteenth run resumed at ef356ce |
 | scan shift through every chain | pass | pass on the final netlists of the second build, and the faulty copies fail; not run on the port finished at 36f8157 | `make scan-shift-port scan-shift-cluster scan-shift-fails` on the second build's netlists; `scripts/scan_shift.sh` on the port's tree-stage netlist of 8e54d05 (chains by leaf) passes too |
-| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists of the second build, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists (not run on a later build) |
-| no control output unknown after reset | pass | pass on the RTL and on the final netlists of the second build | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build; not run on a later build) |
+| no unknown at any top output with ports 4 to 7 unknown | pass | pass on the final netlists of the second build and of the fourteenth run, and the open-clamp copy fails | `make fourstate-netlist-power-off` on the second build's netlists and in `make signoff` of the fourteenth run resumed at ef356ce |
+| no control output unknown after reset | pass | pass on the RTL; fails on the final netlists of the fourteenth run (`west_ready` unknown just after ports 0 to 3 are enabled; passed on those of the second build) | `make fourstate-reset fourstate-netlist-reset` (netlists of the second build, and in `make signoff` of the fourteenth run resumed at ef356ce) |
 | mutants caught | 85% of 30, 70% of 20 | top 27 of 30 and 19 of 20; port 28 of 30 and 18 of 20 | both sign-off steps of the fourteenth clean run resumed at ef356ce (the same draws at 67dec57 for the top and at c8c18e1 for the port) |
 
 ## Using it
