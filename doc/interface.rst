@@ -57,7 +57,7 @@ A core reset alone clears the core side of every unit: flit pipeline, FIFOs, win
 
 The ring side of each node synchronizes its ``configured`` bit and sees it clear within three ``ring_clk`` edges of the assertion. It then clears its enable bits (``PORT_ENABLE`` at the root, ``CONTROL.enable`` at each port) and, once no transfer is under way, sends every register to the core side again in index order, followed by an internal register that sets ``configured``. ``configured`` is set only if every register has arrived since the release, and otherwise the round is repeated. The root's round is 11 transfers and a port's is 5, and ``configured`` is set at most 2 us after the release. The enable bits stay clear until they are written again. A port with a restarted sequence space therefore does not resume sending until the ring master has restarted its MAC and link partner and enabled the port.
 
-A ring reset alone returns the ring registers, the ring pipeline, the status copies and the ring bypass selects to their reset values. A frame in the ring is lost. Traffic continues, because the core copies, the clamp enables and ``port_enabled`` keep their values. The ring side keeps seeing ``configured`` set, so nothing is sent to the core side again. The ring registers then read their reset values rather than the values that the core still uses, and a later write of one register transfers only that register. The read-only status registers read 0 until the first status transfer after the release. Because ``PORT_RESET`` is cleared at the assertion, a port held in reset by it leaves its core reset at once, and because ``RING_INCLUDE`` is cleared, the ring bypasses ports 4 to 7 and their ring clamps close.
+A ring reset alone returns the ring registers, the ring pipeline, the status copies and the ring bypass selects to their reset values. A frame in the ring is lost. Traffic continues, because the core copies, the clamp enables and ``port_enabled`` keep their values. The ring side keeps seeing ``configured`` set, so nothing is sent to the core side again. A write whose transfer is under way when the ring reset is asserted either reaches its core copy whole or leaves the copy as it was. The ring registers then read their reset values rather than the values that the core still uses, and a later write of one register transfers only that register. The read-only status registers read 0 until the first status transfer after the release. Because ``PORT_RESET`` is cleared at the assertion, a port held in reset by it leaves its core reset at once, and because ``RING_INCLUDE`` is cleared, the ring bypasses ports 4 to 7 and their ring clamps close.
 
 Both resets together return everything to its reset state. The memories are not cleared, and no output depends on their contents after a reset.
 

@@ -86,7 +86,7 @@ A credit is therefore out of the counter for 6 cycles at best, and 7 counting th
 Units
 -----
 
-Each unit is one file under ``rtl/``. Control flops have a synchronous reset from their domain's reset synchronizer, because ASAP7 scan flops have no asynchronous reset. Data registers that are read only under a valid bit have no reset, except the output registers, which reset to 0 so that no pin is unknown after reset.
+Each unit is one file under ``rtl/``. Control flops have a synchronous reset from their domain's reset synchronizer, because ASAP7 scan flops have no asynchronous reset. Data registers that are read only under a valid bit have no reset, except the output registers, which reset to 0 so that no pin is unknown after reset, and the fields that steer control logic (group masks and headers, acknowledgment fields, ring frame addresses). Those are reset with their valid bits, because in a four-state simulation of a netlist an unknown steering field can keep a control flop unknown through the flop's own reset, depending on how synthesis merges the reset into its next-state logic. The remaining unreset registers reach only the data inputs of registers whose load enable is known after reset.
 
 Common wrappers (``rtl/common``):
 
@@ -176,7 +176,7 @@ The core side has a ``configured`` bit, cleared by its reset. The ring side sync
 
 Read-only status is moved the other way by the same kind of handshake, started by the core side whenever the previous one has ended, so the ring's copy is at most about 200 ns old.
 
-Both handshakes are reset by the ring reset alone, which a reset synchronizer in each node releases on ``core_clk``. A core reset drops neither ``req`` nor ``ack`` and stops the status load, so the ring side takes only a status word that has been stable since before the ``req`` that it synchronized, and keeps the last one copied before the reset. During a core reset the core side takes no register, so its ``ack`` can only fall.
+Both handshakes are reset by the ring reset alone, which a reset synchronizer in each node releases on ``core_clk``. The reset reaches the write enable of the core copies and the ``ack`` flop only through a further two-flop synchronizer, because the copies are not cleared by the ring reset and their enable must change at ``core_clk`` edges alone. A transfer that the core side has started when the ring reset arrives is therefore completed with the held word, which the ring side does not change, and the copy holds either the old or the new value whole. A core reset drops neither ``req`` nor ``ack``. It reaches the status load through a two-flop synchronizer as well, and the status word is taken through two pipeline registers, so the load stops before a value from the reset can reach it. The ring side therefore takes only a status word that has been stable since before the ``req`` that it synchronized, and keeps the last one copied before the reset. During a core reset the core copies are held cleared and the ``ack`` can only fall, so a pending transfer is taken after the release.
 
 Every crossing is one of these: a two-flop synchronizer on a level (``req``, ``ack``, ``configured``), held data qualified by a synchronized ``req`` or ``ack``, or a reset synchronizer.
 
@@ -194,7 +194,7 @@ Resets
      - The synchronizer output falls at once. Two edges clear every synchronous control flop of the core side and of each port's core side, because each reaches its reset in one edge. The other two cover the port's own reset synchronizer behind the top's.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, with ``ring_clk`` running
-     - The same count for the ring side. It also resets both register handshakes, whose core side is released by its own synchronizer two ``core_clk`` edges after the ring side, and the four cycles flush the ring side's synchronizers of any level from before the reset.
+     - The same count for the ring side. It also resets both register handshakes, whose core side is released by its own synchronizers two ``core_clk`` edges after the ring side, and four edges after it for the write of the core copies, and the four cycles flush the ring side's synchronizers of any level from before the reset.
    * - ``PORT_RESET`` bit
      - one ring frame
      - It holds the port's core and ring logic in reset through the port's own synchronizers for as long as it is set, which is always longer than four cycles of either clock.

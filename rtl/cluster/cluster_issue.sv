@@ -30,11 +30,18 @@ module cluster_issue (
 
   assign in_ready = !flit_valid || flit_done;
 
+  // The group mask steers the credit counters, so it is reset with the valid
+  // bit. Otherwise its unknown power-on value could keep a counter unknown
+  // through the counter's own reset in a four-state simulation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flit_valid <= 1'b0;
+      flit_group_mask <= '0;
     end else if (in_ready) begin
       flit_valid <= in_valid;
+      if (in_valid) begin
+        flit_group_mask <= group_mask[in_header[31:29]];
+      end
     end
   end
 
@@ -42,7 +49,6 @@ module cluster_issue (
     if (in_ready && in_valid) begin
       flit_header <= in_header;
       flit_data <= in_data;
-      flit_group_mask <= group_mask[in_header[31:29]];
     end
   end
 

@@ -46,14 +46,12 @@ module cluster_ring_root (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       entry_valid <= 1'b0;
+      entry_data <= '0;
     end else begin
       entry_valid <= ring_in_valid;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_in_valid) begin
-      entry_data <= ring_in_data;
+      if (ring_in_valid) begin
+        entry_data <= ring_in_data;
+      end
     end
   end
 

@@ -27,11 +27,21 @@ module config_handshake #(
   // synchronizing, because the ring side would then act on it after the held
   // word under it had changed.
   logic core_ring_rst_n;
+  logic core_ring_running;
 
   reset_sync u_ring_reset (
     .clk    (core_clk),
     .arst_n (ring_rst_n),
     .rst_n  (core_ring_rst_n)
+  );
+
+  // The core copies are not cleared by the ring reset, so the reset reaches
+  // their write enable only through this synchronizer. It then changes at
+  // core_clk edges alone.
+  sync_bit u_ring_running_sync (
+    .clk (core_clk),
+    .d   (core_ring_rst_n),
+    .q   (core_ring_running)
   );
 
   // CROSSING LEVELS
@@ -50,7 +60,7 @@ module config_handshake #(
 
   assign request_level = request && ring_rst_n;
   assign status_acknowledge_level = status_acknowledge && ring_rst_n;
-  assign acknowledge_level = acknowledge && core_ring_rst_n;
+  assign acknowledge_level = acknowledge && core_ring_rst_n && core_ring_running;
   assign configured_level = core_configured && core_rst_n;
   assign status_request_level = status_request && core_ring_rst_n;
 
@@ -148,13 +158,15 @@ module config_handshake #(
     .q   (request_seen)
   );
 
-  assign core_write = request_seen && !acknowledge && core_rst_n && core_ring_rst_n;
+  // The write is formed from core_clk flops alone. In a core reset the copies
+  // are held cleared, and a write that is pending then is taken after the release.
+  assign core_write = request_seen && !acknowledge && core_ring_running;
   assign core_index = hold_index;
   assign core_value = hold_value;
 
   // In a core reset nothing is taken, so the acknowledge may only fall.
   always_ff @(posedge core_clk) begin
-    if (!core_ring_rst_n) begin
+    if (!core_ring_running) begin
       acknowledge <= 1'b0;
     end else if (!core_rst_n) begin
       acknowledge <= acknowledge && request_seen;
@@ -203,13 +215,31 @@ module config_handshake #(
     end
   end
 
-  // The held word changes only between transfers, and not in a core reset, so
-  // the ring side keeps the last status copied before the reset.
+  // The held word changes only between transfers and is loaded only while the
+  // core side runs. The core reset reaches the load through a synchronizer,
+  // two edges late, so the word is taken two edges late as well and never
+  // holds a value from the reset.
+  logic                         core_running;
+  logic [1:0][STATUS_WIDTH-1:0] status_delayed;
+  logic                         status_load;
+
+  sync_bit u_core_running_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_running)
+  );
+
+  always_ff @(posedge core_clk) begin
+    status_delayed <= {status_delayed[0], core_status};
+  end
+
+  assign status_load = core_running && !status_request && !status_acknowledge_seen;
+
   always_ff @(posedge core_clk) begin
     if (!core_ring_rst_n) begin
       status_hold <= '0;
-    end else if (core_rst_n && !status_request && !status_acknowledge_seen) begin
-      status_hold <= core_status;
+    end else if (status_load) begin
+      status_hold <= status_delayed[1];
     end
   end
 
@@ -265,6 +295,31 @@ module config_handshake #(
 
   register_stable_when_taken: assert property (@(posedge core_clk) disable iff (!core_ring_rst_n || !core_reset_seen)
     core_write |-> $stable({hold_index, hold_value}) && $past($stable({hold_index, hold_value})));
+
+  // The write enable of the core copies and the load of the held status word
+  // change only at core_clk edges, whatever the resets do between them.
+  realtime core_edge_time;
+
+  initial core_edge_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(core_write) begin
+    if (core_reset_seen) begin
+      write_at_core_edge: assert ($realtime == core_edge_time)
+        else $error("core_write changed between core_clk edges");
+    end
+  end
+
+  always @(status_load) begin
+    if (core_reset_seen) begin
+      status_load_at_core_edge: assert ($realtime == core_edge_time)
+        else $error("status load changed between core_clk edges");
+    end
+  end
+
 `endif
 
 endmodule

@@ -74,8 +74,14 @@ module port_ack (
     end
   end
 
+  // The fields of each stage steer the window lookups and the bitmap, so they
+  // are reset with the valid bits and are never unknown after a reset.
   always_ff @(posedge clk) begin
-    if (ack_valid) begin
+    if (!rst_n) begin
+      a0_group <= '0;
+      a0_cumulative <= '0;
+      a0_selective <= '0;
+    end else if (ack_valid) begin
       a0_group <= ack_group;
       a0_cumulative <= ack_cumulative;
       a0_selective <= ack_selective;
@@ -145,7 +151,17 @@ module port_ack (
   end
 
   always_ff @(posedge clk) begin
-    if (a0_valid) begin
+    if (!rst_n) begin
+      a1_group <= '0;
+      a1_base <= '0;
+      a1_distance <= '0;
+      a1_limit <= '0;
+      a1_count <= '0;
+      a1_cumulative <= '0;
+      a1_after_cumulative <= '0;
+      a1_selective <= '0;
+      a1_bank <= '0;
+    end else if (a0_valid) begin
       a1_group <= a0_group;
       a1_base <= base_now;
       a1_distance <= distance;
@@ -250,7 +266,11 @@ module port_ack (
   end
 
   always_ff @(posedge clk) begin
-    if (a1_valid) begin
+    if (!rst_n) begin
+      a2_group <= '0;
+      a2_base <= '0;
+      a2_acked <= '0;
+    end else if (a1_valid) begin
       a2_group <= a1_group;
       a2_base <= a1_base;
       a2_acked <= relative_acked;
@@ -281,7 +301,12 @@ module port_ack (
   end
 
   always_ff @(posedge clk) begin
-    if (a2_valid) begin
+    if (!rst_n) begin
+      free_group <= '0;
+      free_base <= '0;
+      free_count <= '0;
+      free_mask <= '0;
+    end else if (a2_valid) begin
       free_group <= a2_group;
       free_base <= a2_base;
       free_count <= run;

@@ -94,12 +94,26 @@ module port_ingress (
     end
   end
 
+  // The head header steers the window and the arbiter, so it is reset. The
+  // payload is not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_header <= '0;
+    end else if (head_fill) begin
+      if (fifo_empty) begin
+        head_header <= p0_flit[287:256];
+      end else begin
+        head_header <= entry_flit[read_pointer][287:256];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_fill) begin
       if (fifo_empty) begin
-        {head_header, head_data} <= p0_flit;
+        head_data <= p0_flit[255:0];
       end else begin
-        {head_header, head_data} <= entry_flit[read_pointer];
+        head_data <= entry_flit[read_pointer][255:0];
       end
     end
   end

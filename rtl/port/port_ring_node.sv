@@ -42,7 +42,10 @@ module port_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (ring_in_valid && header_phase) begin
+    if (!rst_n) begin
+      frame_write <= 1'b0;
+      frame_addr <= '0;
+    end else if (ring_in_valid && header_phase) begin
       frame_write <= header_write;
       frame_addr <= ring_in_data[7:0];
     end
