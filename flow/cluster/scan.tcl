@@ -9,6 +9,10 @@ set max_chain_flops 1100
 # each chain loops back to them.
 set scan_loop 1
 
+# The clamp enables of the tx clamps stand in the east strip, beyond the port
+# column, and take one stretch of a chain between them.
+set scan_east_apart 1
+
 # The top's own chains leave through an AND with test_mode, so that scan_out
 # is 0 outside test. Chains 0 to 7 pass port 7's scan clamp.
 set scan_out_gate test_mode

@@ -39,6 +39,7 @@ set east_strip 10.8                     ;# tx buffers and clamps
 set port_halo 1.08
 set macro_orientations {R0}
 set max_routing_layer M7
+set clock_min_routing_layer M4
 set tap_distance 25
 set supply_nets {VDD VDDS VSS}
 set switched_ports {4 5 6 7}

@@ -1,7 +1,7 @@
 source flow/lib/session.tcl
 read_corner_libs slow
 read_db $out/5_global_route.odb
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # DETAILED ROUTE
 detailed_route -output_drc $out/5_route_drc.rpt -save_guide_updates -verbose 1

@@ -146,7 +146,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 utl::info FLW 79 "eco: $path_swaps cells swapped in Vt on failing setup paths"
 
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
 report_worst_slack -max

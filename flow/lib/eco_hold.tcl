@@ -42,7 +42,7 @@ if {$setup >= 0 && $hold >= 0} {
 }
 utl::info FLW 82 "hold pass: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, repaired again"
 
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
 

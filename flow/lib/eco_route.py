@@ -184,7 +184,7 @@ with open(f"{out}/{eco_name}_round{eco_round}.guides", "w") as target:
 tcl(f"read_guides $out/{eco_name}_round{eco_round}.guides")
 # The routing stage's layers: without them the router took 7 nets of the port
 # up to M7.
-tcl("set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer")
+tcl("set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer")
 # Against fixed metal the router's later passes seldom clear what its first
 # ten left, so the rounds before the last stop there and release nets. The
 # last round stops after 20: on the port of 4d672af its passes from the

@@ -5,7 +5,7 @@ read_db $out/5_route.odb
 set ::clock_tree_built 1
 set_kit_parasitics
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 foreach corner $eco_corners {
   read_spef -corner $corner $out/5_route.spef

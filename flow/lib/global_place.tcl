@@ -3,7 +3,7 @@ read_corner_libs slow
 read_db $out/2_floorplan.odb
 read_checked_sdc $flow_sdc
 set_kit_parasitics
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_dont_use $dont_use_cells
 

@@ -12,8 +12,9 @@ if {[file exists flow/$::env(LEVEL)/route.tcl]} {
 }
 
 # GLOBAL ROUTE
-# Clock nets keep to M4 and above, as the tree was estimated on M5.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# The tree's nets above its leaves keep to the level's clock layers, from M4
+# or M5 up, as the tree was estimated on M5.
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
 global_route -congestion_iterations 50 -congestion_report_file $out/5_global_route.congestion.rpt -verbose

@@ -108,7 +108,7 @@ proc scan_buffer {block name master_name x y} {
 # A looped chain starts at its flop nearest the scan pins, runs out over every
 # second flop and returns over the others, so both ends lie beside the pins.
 # Without it a chain of the top began 600 um from scan_in.
-proc loop_chain {chain pin} {
+proc loop_chain {chain pin {tail {}}} {
   set box [[lindex [$pin getBPins] 0] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -119,6 +119,7 @@ proc loop_chain {chain pin} {
   if {abs($lx - $px) + abs($ly - $py) < abs($fx - $px) + abs($fy - $py)} {
     set chain [lreverse $chain]
   }
+  set chain [concat $chain $tail]
   set out {}
   set back {}
   foreach {even odd} $chain {
@@ -182,13 +183,45 @@ proc stitch_scan_chains {plan bands buffer_master {loop 0} {gate_net ""}} {
     set ordered [lsort -integer -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
     set ordered [lmap item $ordered {lindex $item 2}]
+
+    # FLOPS EAST OF THE MACROS
+    # Where a level sets scan_east_apart, the flops east of every hard macro
+    # join the end of the clock's first chain, in order of height, so that the
+    # chain crosses the macro column only there and back. In band order each
+    # such flop took two crossings of some 215 um, whose repair buffers landed
+    # over the macros (top of ef356ce).
+    set apart {}
+    if {[info exists ::scan_east_apart] && $::scan_east_apart} {
+      set macro_east ""
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set east [[$inst getBBox] xMax]
+        if {$macro_east eq "" || $east > $macro_east} { set macro_east $east }
+      }
+      if {$macro_east ne ""} {
+        set kept {}
+        foreach inst $ordered {
+          lassign [$inst getLocation] x y
+          if {$x >= $macro_east} { lappend apart [list $y $inst] } else { lappend kept $inst }
+        }
+        set ordered $kept
+        set apart [lmap item [lsort -integer -index 0 $apart] {lindex $item 1}]
+      }
+    }
+
     set total [llength $ordered]
     for {set k 0} {$k < $count} {incr k} {
       set start [expr {$k * $total / $count}]
       set end [expr {($k + 1) * $total / $count - 1}]
       set chain [lrange $ordered $start $end]
+      set tail [expr {$k == 0 ? $apart : {}}]
       if {$loop} {
-        set chain [loop_chain $chain [$block findBTerm "scan_in\[[expr {$first + $k}]\]"]]
+        set chain [loop_chain $chain [$block findBTerm "scan_in\[[expr {$first + $k}]\]"] $tail]
+      } else {
+        set chain [concat $chain $tail]
+      }
+      if {[llength $tail]} {
+        utl::info FLW 7 "scan: chain [expr {$first + $k}] takes [llength $tail] flops east of the macros at its far end"
       }
       if {[string match *meta* [[lindex $chain end] getName]]} {
         set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]

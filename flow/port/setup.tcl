@@ -32,6 +32,12 @@ set datapath_channel 42.12              ;# FIFO and SRAM input registers
 set macro_halo 2.0
 set macro_orientations {R0 MY}
 set max_routing_layer M6
+# The tree's nets above its leaves keep to M5 and M6, over the SRAMs. From M4
+# up, global routing took the branch clkbuf_4_1__f of ef356ce around two SRAMs
+# on M3 and M4 (174.7 um of wire for 50 um of distance), and its flops read
+# 46.9 ps from the port registers' mean at FF against 42.7 ps. From M5 up
+# it crosses them on M5 and M6.
+set clock_min_routing_layer M5
 set tap_distance 25
 set supply_nets {VDD VSS}
 
