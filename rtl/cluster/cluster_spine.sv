@@ -23,15 +23,15 @@ module cluster_spine (
     end
   end
 
+  // The flit words load in every cycle, because the issue register holds the
+  // flit until it is issued and the ports read them only under port_in_valid.
+  // An enable from the issue decision fanned out to 576 flops and was the top's
+  // worst setup path.
   always_ff @(posedge clk) begin
-    if (issue_valid[3:0] != '0) begin
-      north_header <= issue_header;
-      north_data <= issue_data;
-    end
-    if (issue_valid[7:4] != '0) begin
-      south_header <= issue_header;
-      south_data <= issue_data;
-    end
+    north_header <= issue_header;
+    north_data <= issue_data;
+    south_header <= issue_header;
+    south_data <= issue_data;
   end
 
   // CREDIT RETURN
