@@ -12,6 +12,7 @@ module cluster_issue (
   output logic [7:0]      issue_valid,
   output logic [31:0]     issue_header,
   output logic [255:0]    issue_data,
+  output logic [1:0]      issue_half,        // the waiting flit's group has ports 4 to 7, 0 to 3
   input  logic [7:0]      credit_return,
   output logic [7:0]      credit_full,
   output logic [15:0]     dropped
@@ -26,7 +27,11 @@ module cluster_issue (
   logic [31:0]  flit_header;
   logic [255:0] flit_data;
   logic [7:0]   flit_group_mask;
+  logic [1:0]   flit_half;
   logic         flit_done;
+  logic [7:0]   entry_mask;
+
+  assign entry_mask = group_mask[in_header[31:29]];
 
   assign in_ready = !flit_valid || flit_done;
 
@@ -37,10 +42,12 @@ module cluster_issue (
     if (!rst_n) begin
       flit_valid <= 1'b0;
       flit_group_mask <= '0;
+      flit_half <= '0;
     end else if (in_ready) begin
       flit_valid <= in_valid;
       if (in_valid) begin
-        flit_group_mask <= group_mask[in_header[31:29]];
+        flit_group_mask <= entry_mask;
+        flit_half <= {entry_mask[7:4] != '0, entry_mask[3:0] != '0};
       end
     end
   end
@@ -72,6 +79,7 @@ module cluster_issue (
   assign issue_valid = issue ? destination : '0;
   assign issue_header = flit_header;
   assign issue_data = flit_data;
+  assign issue_half = flit_valid ? flit_half : 2'b00;
 
   // INGRESS CREDITS
   // A counter starts full whenever its port is in reset, because the port's

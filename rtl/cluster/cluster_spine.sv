@@ -5,6 +5,7 @@ module cluster_spine (
   input  logic [7:0]   issue_valid,
   input  logic [31:0]  issue_header,
   input  logic [255:0] issue_data,
+  input  logic [1:0]   issue_half,       // the waiting flit goes south, north
   output logic [7:0]   port_in_valid,
   output logic [31:0]  north_header,     // ports 0 to 3
   output logic [255:0] north_data,
@@ -23,15 +24,20 @@ module cluster_spine (
     end
   end
 
-  // The flit words load in every cycle, because the issue register holds the
-  // flit until it is issued and the ports read them only under port_in_valid.
-  // An enable from the issue decision fanned out to 576 flops and was the top's
-  // worst setup path.
+  // Each half loads the waiting flit in every cycle in which the flit's group
+  // has a port in that half, whether the flit issues or not. The issue register
+  // holds the flit until it issues, and the ports read the words only under
+  // port_in_valid. An enable from the issue decision fanned out to 576 flops
+  // and was the top's worst setup path.
   always_ff @(posedge clk) begin
-    north_header <= issue_header;
-    north_data <= issue_data;
-    south_header <= issue_header;
-    south_data <= issue_data;
+    if (issue_half[0]) begin
+      north_header <= issue_header;
+      north_data <= issue_data;
+    end
+    if (issue_half[1]) begin
+      south_header <= issue_header;
+      south_data <= issue_data;
+    end
   end
 
   // CREDIT RETURN

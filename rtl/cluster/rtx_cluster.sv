@@ -134,6 +134,7 @@ module rtx_cluster (
   logic [7:0]      issue_valid;
   logic [31:0]     issue_header;
   logic [255:0]    issue_data;
+  logic [1:0]      issue_half;
   logic [7:0]      credit_return;
   logic [7:0]      credit_full;
   logic [3:0]      unused_credit_full;           // only switched ports have a close rule
@@ -154,6 +155,7 @@ module rtx_cluster (
     .issue_valid   (issue_valid),
     .issue_header  (issue_header),
     .issue_data    (issue_data),
+    .issue_half    (issue_half),
     .credit_return (credit_return),
     .credit_full   (credit_full),
     .dropped       (dropped)
@@ -173,6 +175,7 @@ module rtx_cluster (
     .issue_valid    (issue_valid),
     .issue_header   (issue_header),
     .issue_data     (issue_data),
+    .issue_half     (issue_half),
     .port_in_valid  (port_in_valid),
     .north_header   (north_header),
     .north_data     (north_data),
