@@ -22,7 +22,7 @@ Bench structure
    * - ``tb/ring_master.sv``
      - Ring frames, one at a time, with their return checks.
 
-Two assertions in ``config_handshake``, simulated with the RTL, check each crossing of held data. The held word (``status_hold`` on ``ring_clk``, or ``hold_index`` and ``hold_value`` on ``core_clk``) must not change from the edge at which the first stage of the request synchronizer sampled the request to the edge that takes it.
+Two assertions in ``config_handshake``, simulated with the RTL, check each crossing of held data. The held word (``status_hold`` on ``ring_clk``, or ``hold_index`` and ``hold_value`` on ``core_clk``) must not change from the edge at which the first stage of the request synchronizer sampled the request to the edge that takes it. Two more require the write enable of the core copies (``core_write``) and the load of ``status_hold`` to change only at a ``core_clk`` edge, whatever the resets do between edges.
 
 All bench inputs change on a clock edge through non-blocking assignments, except those of the ring master, which change 1 ns after a ``ring_clk`` edge. In Verilator an assignment made by a task at an edge can reach the design at that same edge, and the offset keeps the ring frames clear of this race.
 
@@ -87,7 +87,7 @@ The ring master sends one frame at a time and waits for it to leave ``ring_out``
 Resets
 ------
 
-The bench asserts each reset between clock edges at a random phase. It can also stop ``core_clk``, which then stops after a falling edge and restarts with a full low phase, so no short pulse reaches the design. The logic behind a reset leaves reset at the third rising edge after the release, and the first access after a reset is therefore the one taken at the fourth edge. Each run starts with 100 ns of random values on all inputs with both resets released. It then asserts both resets together for their minimum length of 4 cycles of their clocks.
+The bench asserts each reset between clock edges at a random phase. Some trials instead place a reset d ps before a chosen ``core_clk`` edge, whose time the bench takes from its own clock as the last edge plus the spacing of the last two. It can also stop ``core_clk``, which then stops after a falling edge and restarts with a full low phase, so no short pulse reaches the design. The logic behind a reset leaves reset at the third rising edge after the release, and the first access after a reset is therefore the one taken at the fourth edge. Each run starts with 100 ns of random values on all inputs with both resets released. It then asserts both resets together for their minimum length of 4 cycles of their clocks.
 
 Runs
 ----
@@ -123,10 +123,10 @@ The sign-off configuration runs the twelve entries below. The 40 s that sign-off
      - Traffic with losses, then both resets asserted together at their minimum lengths in mid-traffic, with a west flit held from the first cycle after the release and a frame in the first ring cycle after the reset ends. Everything returns to its reset state.
      - resets together, random start
    * - ``+test=reset_sweep``
-     - A write of ``GROUP_MASK[0]`` with a core reset starting 5 to 102 ns after the write is issued, in 6 steps of 17.3 ns with up to 10 ns of random offset, then a ring reset in 12 steps of 9.7 ns over the same span. After a core reset the new mask must be in force. After a ring reset a new write must transfer and take effect.
+     - A write of ``GROUP_MASK[0]`` with a core reset starting 5 to 102 ns after the write is issued, in 6 steps of 17.3 ns with up to 10 ns of random offset, then a ring reset in 12 steps of 9.7 ns over the same span. After a core reset the new mask must be in force. After a ring reset a new write must transfer and take effect. Then, with traffic on groups 0 to 6, a ring reset of minimum length is asserted before each of the six ``core_clk`` edges in the 5 ns after a transfer starts, 1 or 40 ps before it in 12 trials for a write of ``MAC_CREDITS`` of enabled port 0 (0x00FF and 0x0100 in turn), and 1, 5, 20 or 40 ps before it in 24 trials for a write of ``GROUP_MASK[7]``. The transfer starts at the ``ring_clk`` edge after the one at which the data word passes the node, which the bench counts from the header on ``ring_in``. Traffic must continue through the resets, and later writes of ``GROUP_MASK[7]`` and ``MAC_CREDITS`` must take effect (3 credits let port 0 send 3 flits).
      - register transfer and reset
    * - ``+test=status_reset``
-     - Port 3 alone, with ``MAC_CREDITS`` 256, ``TICK_CYCLES`` 16 and ``RTO_TICKS`` 1, groups 0 to 6 sent to port 3 and ``GROUP_MASK[7]`` 0. In each of 16 trials the partner holds its acknowledgments back for 300 to 500 cycles while flits of all groups arrive, so flits time out and are sent again. The port is then drained and takes one to three acknowledgments beyond ``next``. 400 ns later ``RETRANSMITS``, ``ACKS_DROPPED`` and ``STATUS`` of port 3 and ``DROPPED`` of the root must read the model's values, none of them 0. A core reset follows 0 to 250 ns after these reads, in 16 steps of 15.6 ns with a random offset within each step, which spreads it over the phases of the status transfer. The four registers are read again 10 cycles and 300 ns into the reset and must return the same values, except that ``STATUS.configured`` is clear. After the release and the new configuration the counters read 0 and ``STATUS`` reads 0x05.
+     - Port 3 alone, with ``MAC_CREDITS`` 256, ``TICK_CYCLES`` 16 and ``RTO_TICKS`` 1, groups 0 to 6 sent to port 3 and ``GROUP_MASK[7]`` 0. In each of 16 trials the partner holds its acknowledgments back for 300 to 500 cycles while flits of all groups arrive, so flits time out and are sent again. The port is then drained and takes one to three acknowledgments beyond ``next``. 400 ns later ``RETRANSMITS``, ``ACKS_DROPPED`` and ``STATUS`` of port 3 and ``DROPPED`` of the root must read the model's values, none of them 0. A core reset follows 0 to 250 ns after these reads, in 16 steps of 15.6 ns with a random offset within each step, which spreads it over the phases of the status transfer. The four registers are read again 10 cycles and 300 ns into the reset and must return the same values, except that ``STATUS.configured`` is clear. After the release and the new configuration the counters read 0 and ``STATUS`` reads 0x05. Then 24 core resets are placed 1, 5, 20 or 40 ps before each of the first four ``core_clk`` edges after each ring edge of one 6-cycle status transfer. Before each one, port 3 takes an acknowledgment beyond ``next``, which it drops and counts, and the bench waits 200 ns, so ``ACKS_DROPPED`` must read 1 during the reset. After the last one the cluster must be configured again with its counters cleared.
      - status copies in a core reset
    * - ``+test=power``
      - Half-radix product, with ports 4 to 7 not enabled and ``RING_INCLUDE`` and ``CLAMP_OPEN`` clear. Their outputs stay 0, frames to nodes 5, 7, 9, 11, 13 and 15 return with ``done`` clear, the ring latency is 7 and a group mask that names only ports 4 to 7 drops its flits. Port 5 is then powered up, carries traffic and is powered down in the order of the interface note. Last, with the ring through ports 4 to 7, a core reset alone hits a write frame to port 6 in flight. The frame must return whole after 11 cycles, and the written ``MAC_CREDITS`` of 5 must reach the core, which limits port 6 to 5 flits without credits.

@@ -49,6 +49,15 @@ module rtx_cluster_tb;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
+  // Last core_clk edge and the spacing of the last two
+  realtime core_edge_last = 0.0;
+  realtime core_edge_step = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_step = $realtime - core_edge_last;
+    core_edge_last = $realtime;
+  end
+
   // PINS
   logic         west_valid = 0;
   logic [31:0]  west_header = 0;
@@ -397,6 +406,10 @@ module rtx_cluster_tb;
   task automatic core_reset_start();
     @(posedge core_clk);
     #(core_period * (0.1 + 0.8 * $urandom_range(0, 1000) / 1000.0));
+    core_reset_assert();
+  endtask
+
+  task automatic core_reset_assert();
     core_rst_n = 0;
     model.core_reset();
     for (int g = 0; g < group_count; g++) model.group_mask[g] = root_reg[R_GROUP_MASK + g][7:0];
@@ -423,6 +436,10 @@ module rtx_cluster_tb;
   task automatic ring_reset_start();
     @(posedge ring_clk);
     #(ring_period * (0.1 + 0.8 * $urandom_range(0, 1000) / 1000.0));
+    ring_reset_assert();
+  endtask
+
+  task automatic ring_reset_assert();
     ring_rst_n = 0;
     ring_reset_values();
   endtask
@@ -437,6 +454,28 @@ module rtx_cluster_tb;
   task automatic ring_reset(int length = 4);
     ring_reset_start();
     #(ring_period * length);
+    ring_rst_n = 1;
+  endtask
+
+  // Resets placed just before a core_clk edge
+  real reset_leads [4] = '{0.001, 0.005, 0.020, 0.040};
+
+  // Waits until lead ns before the count-th core_clk edge from now, or not at
+  // all when that edge is nearer. An edge in this time step counts as passed,
+  // whether or not its process has run yet.
+  task automatic wait_before_core_edge(int count, real lead);
+    real last;
+    real delay;
+    last = core_edge_last;
+    while (last + core_edge_step < $realtime + 0.0005) last += core_edge_step;
+    delay = last + count * core_edge_step - lead - $realtime;
+    if (delay > 0.0) wait_ns(delay);
+  endtask
+
+  task automatic ring_reset_before_edge(int count, real lead);
+    wait_before_core_edge(count, lead);
+    ring_reset_assert();
+    #(ring_period * 4);
     ring_rst_n = 1;
   endtask
 
@@ -1637,6 +1676,7 @@ module rtx_cluster_tb;
   task automatic test_reset_sweep();
     logic [7:0] mask;
     int         steps = 6;
+    longint     sent_before;
     set_groups(8'h01);
     setup(8'h03, 16, 64, 10);
 
@@ -1687,7 +1727,66 @@ module rtx_cluster_tb;
       model.sent_new[0] = 0;
       model.sent_new[1] = 0;
     end
+    summary("ring reset sweep");
+
+    // Ring reset d ps before each core edge in the 5 ns after the transfer of
+    // a port 0 write starts, then the same for a root write. Port 0 is enabled,
+    // so its MAC_CREDITS copy does not reach the credit counter, and group 7
+    // carries no traffic until its mask is written again below. The port's
+    // trials take the shortest and the longest lead only, for run time.
+    west_start(1 << 30, 8'h7f, 250);
+    for (int node = 1; node >= 0; node--) begin
+      for (int step = 0; step < 24; step++) begin
+        if (node == 1 && step >= 6 && step < 18) continue;
+        ring_reset_in_transfer(node, step % 6 + 1, reset_leads[step / 6], step % 2);
+        first_ring_cycle();
+      end
+    end
+    west_on = 0;
+    wait_quiet(8000);
+
+    // Later writes of both registers take effect
+    set_group(7, 8'h02);
+    wait_ns(300);
+    model.sent_new[1] = 0;
+    west_start(2, 8'h80);
+    wait_quiet();
+    drain();
+    if (model.sent_new[1] == 0) fail("no flit reached the group mask written after the ring resets");
+    disable_port(0);
+    port_config(0, 3, 64, 10);
+    enable_port(0);
+    settle();
+    partner.credit_permille[0] = 0;
+    sent_before = model.sent[0];
+    west_start(10, 8'h01);
+    cycles(200);
+    if (model.sent[0] - sent_before != 3)
+      fail($sformatf("port 0 sent %0d flits on MAC_CREDITS 3 written after the ring resets", model.sent[0] - sent_before));
+    partner.credit_permille[0] = 1000;
+    wait_quiet();
+    drain();
+    check_counters();
     summary("reset_sweep");
+  endtask
+
+  // The write reaches the node at the third ring edge after the header goes
+  // out, one edge later for each port before the node, and its transfer
+  // starts at the edge after that.
+  task automatic ring_reset_in_transfer(int node, int count, real lead, bit high);
+    int ports_ahead;
+    ports_ahead = (node == 0) ? ring_latency() - 3 : node - 1;
+    fork
+      begin
+        if (node == 0) reg_write(0, R_GROUP_MASK + 8'd7, high ? 16'h0002 : 16'h0001);
+        else reg_write(node, P_MAC_CREDITS, high ? 16'h0100 : 16'h00ff);
+      end
+      begin
+        @(posedge ring_in_valid);
+        repeat (ports_ahead + 4) @(posedge ring_clk);
+        ring_reset_before_edge(count, lead);
+      end
+    join
   endtask
 
   // STATUS COPIES IN A CORE RESET
@@ -1722,6 +1821,10 @@ module rtx_cluster_tb;
     int           changed = 0;
     real          delay;
     logic [2:0]   group;
+    logic [15:0]  value;
+    real          reference;
+    int           phase;
+    int           count;
 
     // Groups 0 to 6 to port 3, group 7 dropped
     for (int g = 0; g < group_count - 1; g++) set_group(g, 8'h08);
@@ -1792,6 +1895,34 @@ module rtx_cluster_tb;
       wait_ns(100);
     end
     $display("status_reset: %0d of %0d trials read changed status copies in the core reset", changed, trials);
+
+    // A status transfer takes 6 ring cycles, so the core reset is placed d ps
+    // before each of the first four core edges after each ring edge of one
+    // transfer. Port 3 counts one dropped acknowledgment before each reset,
+    // and its copy must keep that count in the reset.
+    @(posedge ring_clk);
+    reference = $realtime;
+    for (int step = 0; step < 24; step++) begin
+      phase = step / 4;
+      count = step % 4 + 1;
+      partner.inject(3, 3'd0, model.next[3][0] + 16'd2, 0);
+      cycles(12);
+      wait_ns(200);
+      do @(posedge ring_clk); while (int'(($realtime - reference) / ring_period) % 6 != phase);
+      wait_before_core_edge(count, reset_leads[(phase + count) % 4]);
+      core_reset_assert();
+      reg_read(4, P_ACKS_DROPPED, value);
+      if (value != 1)
+        fail($sformatf("port 3 ACKS_DROPPED reads %0d in a core reset placed %0.0f ps before edge %0d after ring phase %0d, expected 1",
+                       value, 1000.0 * reset_leads[(phase + count) % 4], count, phase));
+      core_reset_end();
+      first_port_cycle();
+    end
+    wait_configured();
+    wait_port_configured(3);
+    read_status_copies(after);
+    if (after != cleared)
+      fail($sformatf("%s after the placed core resets, expected %s", status_text(after), status_text(cleared)));
     summary("status_reset");
   endtask
 
