@@ -8,7 +8,9 @@ The finished top and port of the fourteenth clean run, resumed at ef356ce, the f
 
 ## Status
 
-The design is not signed off. From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). The fourteenth clean run of `make signoff` laid out both levels of that RTL to their finals: started at 5c0588a, it stopped in the port's ECO on RSZ-0074, failed in the port's ECO route after its resume at 67dec57, and was resumed again in its folder at ef356ce, where the ECO takes the setup that its Vt lists leave by Vt swaps on the failing paths before any resizing. The port's ECO then met setup with 20 Vt swaps (-8.1 to +4.4 ps at SS) and had nothing to route, the hold pass passed it on (its first run on a routed database), and the port's sign-off step gave SIGNOFF FAIL port on one item: port-register skew at FF, 46.9 ps against 42.7 ps, where a long clock wire on M3 holds three registers late and the ECO's skew swaps read only the slow corner. Every other check of the port passed: setup +4.4 ps and hold +2.0 ps at their worst corners, DRC, LVS and routing clean, IR 0.25%, 58.0% utilization, mutants 28 of 30 and 18 of 20. The top's ECO put in 399 hold buffers and left setup at -13.3 ps, its ECO route routed its 864 nets clean in the fifth round (77 minutes), and its sign-off step gave SIGNOFF FAIL cluster on setup at SS (-15.9 ps at 50 endpoints, from port 2's core-reset synchronizer into the spine's `north_data` registers), on slew at the inputs of two repair buffers (402.3 and 397.5 ps against 320 ps) that the routing stage's repair had placed over the hardened ports and its legalization moved some 65 um to the columns beside them, and on its levels check, which reads the port's FAIL. So the sign-off figures in the table below still come from the RTL before 76691e1, except where a row names the fourteenth run (runs record make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce). The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The RTL changed again at df81042, 97176e3 and e33b6d5: the write enable of the core copies and the load of the held status word now see either reset only through a two-flop synchronizer on `core_clk`, so they change at `core_clk` edges alone; the fields that steer control logic (the issue register's group mask, the FIFO head header, the acknowledgment pipeline and the ring frame registers) are reset, so the four-state reset run no longer depends on how synthesis merges a reset; and each half-spine repeater loads while the waiting flit's group has a port in its half, which takes the issue decision off its 288 load enables. The bench at fb27e14 places ring and core resets 1 to 40 ps before `core_clk` edges in register and status transfers, and assertions in `config_handshake` fail those runs on the handshake before df81042. The four-state reset simulation passes on the RTL and on the placed netlists of both levels of e33b6d5 (`scripts/fourstate.sh reset` with `FOURSTATE_CELLS=asap7` on the fifteenth run's `3_place.v` files). The flow changed at 7c76edd: the port's clock nets above the leaves route on M5 and M6 over the SRAMs, and the top's scan stitcher keeps the east-strip flops together at one chain's far end. No layout of this RTL has finished yet; the fifteenth clean run of `make signoff` was started at e33b6d5 (the bench of fb27e14 pulled in before its sign-off steps). Everything below about the fourteenth run is of the RTL of 76691e1.
+
+From 76691e1 the register handshakes are reset by the ring reset, so the status registers keep their last copied values while the core side is in reset (interface note, Register ring). The fourteenth clean run of `make signoff` laid out both levels of that RTL to their finals: started at 5c0588a, it stopped in the port's ECO on RSZ-0074, failed in the port's ECO route after its resume at 67dec57, and was resumed again in its folder at ef356ce, where the ECO takes the setup that its Vt lists leave by Vt swaps on the failing paths before any resizing. The port's ECO then met setup with 20 Vt swaps (-8.1 to +4.4 ps at SS) and had nothing to route, the hold pass passed it on (its first run on a routed database), and the port's sign-off step gave SIGNOFF FAIL port on one item: port-register skew at FF, 46.9 ps against 42.7 ps, where a long clock wire on M3 holds three registers late and the ECO's skew swaps read only the slow corner. Every other check of the port passed: setup +4.4 ps and hold +2.0 ps at their worst corners, DRC, LVS and routing clean, IR 0.25%, 58.0% utilization, mutants 28 of 30 and 18 of 20. The top's ECO put in 399 hold buffers and left setup at -13.3 ps, its ECO route routed its 864 nets clean in the fifth round (77 minutes), and its sign-off step gave SIGNOFF FAIL cluster on setup at SS (-15.9 ps at 50 endpoints, from port 2's core-reset synchronizer into the spine's `north_data` registers), on slew at the inputs of two repair buffers (402.3 and 397.5 ps against 320 ps) that the routing stage's repair had placed over the hardened ports and its legalization moved some 65 um to the columns beside them, and on its levels check, which reads the port's FAIL. So the sign-off figures in the table below still come from the RTL before 76691e1, except where a row names the fourteenth run (runs record make signoff from a clean checkout, section Fourteenth run, resumed at ef356ce). The earlier clean runs are summarised below. Every miss stands in `signoff/pending` with its figure and cause.
 
 On the new RTL the function checks pass. `.ci/run` in a clean clone (HOME=/nonexistent) passed 14 of 14 at ef356ce. The port's draw of mutants at c8c18e1 caught 28 of 30 and 18 of 20 (`signoff run signoff/port.toml -j 2 --only mutants`) and the top's at 67dec57 27 of 30 and 19 of 20 (its sign-off step in the fourteenth run, where design, bench, coverage and mutants passed), after new bench checks for the survivors (runs record Mutants, section Survivors answered at c8c18e1).
 
