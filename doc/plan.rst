@@ -337,12 +337,12 @@ Every flop but the reset synchronizers is a scan flop (ASAP7 ``SDFH``, which has
      - flops per chain
    * - ``rtx_port``
      - 0 to 6 on ``core_clk``, 7 on ``ring_clk``
-     - 1,091 on each core chain, 134 on the ring chain
+     - 1,102 or 1,103 on each core chain, 134 on the ring chain
    * - ``rtx_cluster``
      - 0 to 7 through ports 0 to 7 in turn, 8 to 10 on ``core_clk``, 11 on ``ring_clk``
-     - about 8,730 on chains 0 to 6, about 1,070 on chain 7, 548 or 549 on chains 8 to 10, 204 on chain 11
+     - about 8,820 on chains 0 to 6, about 1,070 on chain 7, 560 to 563 on chains 8 to 10, 204 on chain 11
 
-Each clock's flops are ordered along horizontal bands of alternating direction and the order is cut into its chains. The port's eight scan pins limit it to seven core chains, so they hold about 1,090 flops rather than 1,000. The top is 827 um tall, so each of its own chains runs out over every second flop and returns over the others, which brings both ends beside its scan pins at mid-height. Chains 0 to 7 run through the ports from port 0 to port 7, so their ``scan_in`` pins stand at the north end of the west edge, beside port 0, and their ``scan_out`` pins at the south end, beside port 7's scan clamps (from 1f60f4b). The top's own chains leave through an AND with ``test_mode``, and chains 0 to 7 pass the scan clamp of port 7, so ``scan_out`` is 0 outside test. The port buffer of each of the top's own chains stands beside its ``scan_out`` pin (from c7780ab), because a looped chain's ends lie up to 128 um from the pins, and at the chain's end the buffer of chain 11 drove 29.6 fF to 340.4 ps of slew at SS (top of a7e1478).
+Each clock's flops are ordered along horizontal bands of alternating direction and the order is cut into its chains. The port's eight scan pins limit it to seven core chains, so they hold about 1,100 flops rather than 1,000. The top is 827 um tall, so each of its own chains runs out over every second flop and returns over the others, which brings both ends beside its scan pins at mid-height. Chains 0 to 7 run through the ports from port 0 to port 7, so their ``scan_in`` pins stand at the north end of the west edge, beside port 0, and their ``scan_out`` pins at the south end, beside port 7's scan clamps (from 1f60f4b). The top's own chains leave through an AND with ``test_mode``, and chains 0 to 7 pass the scan clamp of port 7, so ``scan_out`` is 0 outside test. The port buffer of each of the top's own chains stands beside its ``scan_out`` pin (from c7780ab), because a looped chain's ends lie up to 128 um from the pins, and at the chain's end the buffer of chain 11 drove 29.6 fF to 340.4 ps of slew at SS (top of a7e1478).
 
 Clock trees
 -----------
