@@ -65,6 +65,63 @@ foreach net [$block getNets] {
   incr splits
 }
 
+# CLOCK LEAVES ACROSS A MACRO
+# A leaf whose clock pins still read over 100 ps at SS and whose flops fall in
+# two groups more than 10 um apart is split at that gap: the group farther
+# from the leaf moves to a second leaf of the same master at its centre, fed
+# from the leaf's input. The tree clusters flops without seeing the SRAMs, and
+# on the port of e33b6d5 clkbuf_leaf_9 drove 14 flops at x 63 to 68 um and 6
+# at x 95 to 99 um, east of the high payload SRAM, and read 199.4 ps as SLVT
+# and 195.0 ps as BUFx12f SLVT.
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set slew [get_property [get_pins [$term getName /]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+    lappend loads [list {*}[lrange [$term getAvgXY] 1 2] $term]
+  }
+  if {$worst <= 100.0 || [llength $loads] < 4} continue
+  set gap 0
+  foreach axis {0 1} {
+    set sorted [lsort -integer -index $axis $loads]
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set step [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+      if {$step > $gap} { set gap $step; set cut [list $axis $k $sorted] }
+    }
+  }
+  if {$gap <= 10 * [$block getDbUnitsPerMicron]} continue
+  lassign $cut axis k sorted
+  set near [lrange $sorted 0 [expr {$k - 1}]]
+  set far [lrange $sorted $k end]
+  lassign [$inst getLocation] driver_x driver_y
+  set origin [expr {$axis ? $driver_y : $driver_x}]
+  if {abs([centre $near $axis] - $origin) > abs([centre $far $axis] - $origin)} {
+    lassign [list $far $near] near far
+  }
+  set name clkbuf_split_$leaf_splits
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  $buffer setLocation [expr {int([centre $far 0])}] [expr {int([centre $far 1])}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  set input_net [[$inst findITerm A] getNet]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set term [lindex $load 2]
+    $term disconnect
+    $term connect $new_net
+  }
+  lappend eco_nets $net $new_net $input_net
+  utl::info FLW 83 "eco: [$inst getName] ([llength $loads] flops, [format %.1f $worst] ps) split at a gap of [format %.1f [expr {$gap / double([$block getDbUnitsPerMicron])}]] um, [llength $far] flops onto $name"
+  incr leaf_splits
+}
+
 # CLOCK LEAVES
 # A leaf already swapped to SLVT that still reads over 63 ps at SS at its
 # clock pins takes a BUFx12f. On the port of dfb6602 the swapped
